@@ -1,0 +1,148 @@
+Ooty-FSR design review
+======================
+
+The plan was reviewed before any design work, with only the requirements and
+the plan at hand, by working concrete cases through it. Rows R1 to R9 are the findings of that
+review. Rows S1 to S5 come from a second review of the queue, page and flow
+rules, and the plan and interface carry every fix. Bench runs are named by
+their ``+test=`` plusarg. Each multicycle path has a testbench assertion that
+its source holds over the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A request sampled at an odd clk_core edge registers its bank request
+       one period before the clk_div2 edge. Timing it as a 2 ns path breaks
+       the exception's enable, and obeying the enable makes the latency 12.
+       Extra clk_div2 registers in the buffer cost two more cycles.
+     - serious
+     - No clk_div2 register between request and macro. ``ce_in``,
+       ``we_in``, ``addr_in`` and the bank choice are one-period clk_core
+       paths. Odd-phase reads are delayed one cycle after capture.
+     - ``test=phases`` (both phases, back to back and spaced, latency 11
+       each), stability assertions, setup at SS
+   * - R2
+     - Units of 5 blocks make a row of 4 and a row of 1. A 5G flow then needs
+       10 rows a round for 8 positions and loses 20%, and write demand
+       reaches one row per clk_div2 cycle.
+     - serious
+     - Counts 8, 12 and 16 only, others are header errors. Rows are always
+       whole and peak write demand is 0.89 per clk_div2 cycle.
+     - ``test=workload`` (each legal count at its full share, no drop),
+       ``test=errors`` (illegal counts dropped and counted)
+   * - R3
+     - The kit's fakeram models OR each write into the old word and start
+       unknown, and ``fakeram7_64x28`` has an empty stub, so no data block
+       can be seen in simulation.
+     - serious
+     - Own simulation models of the three macros, plain write and read,
+       named in the sign-off configuration. Figures resting on the macros are
+       marked as estimates.
+     - every bench run on RTL and netlist, ``test=bank_pressure`` (rows
+       reused many times read back their new contents)
+   * - R4
+     - A 16-block unit with bad parity in its last word already has rows in
+       the FIFO, and a FIFO that fills mid-unit drops a middle row. Either
+       way a unit arrives in part.
+     - serious
+     - Rows are reserved at the header or the unit is dropped whole. A unit
+       commits only with its last row, and a failed or cut-short unit
+       releases its rows.
+     - ``test=errors`` (parity in the last word, cut short, full at the
+       header), reference model comparison
+   * - R5
+     - After a switch to page B and a rewrite of A, ``rst_core_n`` alone
+       resets the page bit to A, and the refill sends rows in positions the
+       shim gave to other clients.
+     - serious
+     - The page state lives in the core domain only. After a core reset no
+       page is active and the refill sends idles until software activates
+       one.
+     - ``test=core_reset`` (mid-traffic after a switch, idles until
+       activation, access in the first cycle after reset)
+   * - R6
+     - Software asks for a switch to B and then writes one more rate word to
+       B. The write meets the scheduler's first read of B in the single-port
+       RAM, so it is lost or a flow runs on another flow's settings.
+     - serious
+     - Accesses to the incoming page get ERROR, decided in clk_core in the
+       cycle the agent would drive the RAM. The rate page changes only at a
+       clk_div4 edge with no agent access open.
+     - ``test=switch`` (writes in every cycle around a switch land or get
+       ERROR, no lost write and no wrong increment)
+   * - R7
+     - An RVT clock tree is estimated at about 365 ps, over the 350 ps
+       insertion target, and the divider gates add 37 to 60 ps.
+     - moderate
+     - LVT clock buffers, RVT flops.
+     - routed insertion delay script, both corners, next milestone (not run
+       yet)
+   * - R8
+     - The insertion targets differ by 70 ps and leave 10 of the 80 ps
+       crossing skew budget. The crossing groups are large and the stock tree
+       clocks SRAMs about 150 ps early.
+     - moderate
+     - Divided trees balanced to the clk_core arrival at the crossing flops
+       within about 40 ps, 420 ps only a ceiling. Macro clock pins hung on
+       the register tree after it is built.
+     - routed skew script at the crossing flops, both corners, next
+       milestone (not run yet)
+   * - R9
+     - The west edge carries 139 pins, not 138, and the two bank columns
+       with their channel are about 53 um wide, not a third of the core.
+     - moderate
+     - Corrected in the plan.
+     - none needed
+   * - S1
+     - The committed tail advanced when the last word passed its checks, but
+       the last row could still wait in the write queue. A read of that flow
+       in between would read a row that was not yet written.
+     - serious
+     - A unit commits at the macro write of its last row.
+     - ``test=commit_order`` (egress reads of a flow while its units are
+       written, pop and commit at one edge)
+   * - S2
+     - With four fixed row slots per flow in each bank, a write whose flow
+       has free slots only in the bank that the reads keep taking waits
+       behind them, and the whole write queue stalls at line rate.
+     - serious
+     - Free-row maps per bank and per-flow order lists. Admission requires
+       that each bank alone holds all reserved rows not yet written, so a
+       write always goes to the bank the read leaves free. With no read the
+       emptier bank is chosen.
+     - ``test=bank_pressure`` (reads held on one bank while flows are near
+       full)
+   * - S3
+     - At a switch the refill kept the old page's increments until the
+       scheduler visited each flow again, up to 256 cycles. A flow whose
+       share changed ran at the old rate and could underrun or overflow.
+     - serious
+     - Two increment sets, one per page, each written from its own rate
+       page. The switch waits until the scheduler has completed a full pass
+       over the incoming page.
+     - ``test=switch`` (rates changed at the switch, checked from the first
+       position of the new page)
+   * - S4
+     - Only writes to the incoming page were refused. A read of it used the
+       single-port RAM in the cycle the refill or the scheduler needed it.
+     - serious
+     - Reads and writes of the active or incoming page get ERROR, and rate
+       pages also while the scheduler still reads them, decided in the access
+       cycle.
+     - ``test=switch``, ``test=ahb_errors``
+   * - S5
+     - A flow removed from the calendar kept its rows. Given to a new
+       client, its first positions carried the old client's data, and its
+       units kept taking shared rows.
+     - serious
+     - Enable bit per flow. A disabled flow admits nothing, sends idles and
+       has its rows freed at a scheduler visit. The interface gives the
+       reassignment procedure.
+     - ``test=reassign``

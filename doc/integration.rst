@@ -1,0 +1,172 @@
+Ooty-FSR integration notes
+==========================
+
+Ooty-FSR (``fsr``) is a hard block, one per 100G line port, twelve on the
+chip. It sits between the demapper (west edge, across the ODU switch) and the
+FlexE shim (east edge), with its AHB-Lite port on the north edge and reset and
+test pins on the south edge. The outline is twice as tall as wide, about
+111 x 222 um of core before the first synthesis fixes it. Port behaviour and
+registers are specified in the interface document.
+
+Views
+-----
+
+The Makefile builds every view from the final routed database. None of them
+is kept in the repository, and none has been built yet.
+
+=========== ==================================================================
+view        contents
+=========== ==================================================================
+GDS         full layout, with the kit's SRAM macro layouts
+LEF         abstract with pins and obstructions on M1 to M7, supply pins on
+            the M6 straps
+Liberty     timing model of the ports, one file per corner (SS 0.63 V 100 C
+            and FF), each written in its own session from an SDC without
+            the clock port's driving cell
+netlist     gate-level Verilog with scan stitched, SRAMs as macro instances
+SPEF        one per corner (max RC at SS, min RC at FF)
+SDC         one per mode, ``func`` and ``shift``
+=========== ==================================================================
+
+Clocks
+------
+
+=============== =========== ========================================================
+clock           frequency   notes
+=============== =========== ========================================================
+``clk_core``    1.0 GHz     from the chip clock tree, pin on the west edge at
+                            mid-height, 100 MHz in shift mode
+``hclk``        200 MHz     fabric clock, asynchronous to ``clk_core``, north edge,
+                            100 MHz in shift mode
+=============== =========== ========================================================
+
+``clk_div2`` and ``clk_div4`` are made inside the block by clock gates and are
+not seen at the ports. Their high time is one ``clk_core`` high phase, and
+the gates pass their enables in the low phase. The constraints assume a 50%
+duty cycle on ``clk_core``, and any duty-cycle error of the chip tree comes
+straight off both. The block's own ``clk_core`` insertion is planned at 350 ps and is
+contained in the Liberty arcs. The port budgets count from the mean clock
+arrival at the block's port registers, so the top level balances the
+demapper and shim registers against the Liberty view, not against the clock
+pin.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are asynchronous active-low inputs, each
+synchronized inside the block with two flops, and either can be asserted alone
+and in any order. Flops reset synchronously, so both clocks must run while
+their reset is low. Hold ``rst_core_n`` low for at least 3 ``clk_core`` edges
+and ``hresetn`` for at least 3 ``hclk`` edges. Tie ``scan_en`` and
+``test_mode`` to 0 in functional operation, because ``test_mode`` bypasses the
+reset synchronizers.
+
+- After ``rst_core_n`` rises, ``in_ready`` rises within four ``clk_core``
+  edges. The demapper and shim need no other signal.
+- The AHB master must not start a transfer to the block in the first two
+  ``hclk`` cycles after ``hresetn`` rises.
+- After a core reset no page is active and every burst carries idles. Software
+  writes one page of calendar and rate words, requests a switch to it and
+  waits for ``STATUS.pending`` to read 0. A switch takes effect at a request
+  for position 0, so the shim must be requesting positions.
+
+Port budgets
+------------
+
+Budgets are external delays against the mean clock arrival at the port
+registers. Every input enters a register at its edge and every output leaves
+one, so no port path passes through logic or a macro.
+
+========================== ========== ============== ============== ==================
+ports                      clock      input delay    output delay   left inside
+========================== ========== ============== ============== ==================
+``in_*`` (west)            clk_core   650 ps         650 ps         320 ps
+``eg_*`` (east)            clk_core   350 ps         350 ps         620 ps
+``ahb_*``, ``irq`` (north) hclk       2.25 ns        2.25 ns        2.6 ns
+scan ports (south)         own chain  30% of period  30% of period
+========================== ========== ============== ============== ==================
+
+Minimum delays are 0. The resets are asynchronous and need no budget. The budgets assume a BUFx4_ASAP7_75t_R driver on every
+input and a 10 fF load on every output. The ingress budget is the tightest,
+because the demapper sits across the ODU switch. Its 139 pins are spread along
+the west edge next to their registers.
+
+Cross-ratio multicycle paths
+----------------------------
+
+The divided clocks are internal, so these exceptions matter only to a flat
+timing run of the chip, which must take them from the block's SDC. Each has
+a testbench assertion that its source holds over the window. Every other path
+between ``clk_core`` and a divided clock is timed in one ``clk_core`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 48
+
+   * - from
+     - to
+     - setup, hold
+     - enable and reason
+   * - write row register (``clk_core``)
+     - ``wd_in`` of both banks (``clk_div2``)
+     - 2, 1 -start
+     - The register loads only at a ``clk_core`` edge that is also a
+       ``clk_div2`` edge, so it holds for the whole ``clk_div2`` period.
+   * - bank ``rd_out`` (``clk_div2``)
+     - read capture (``clk_core``)
+     - 2, 1 -end
+     - The capture register loads only two ``clk_core`` cycles after the
+       macro edge, which fixes the 11-cycle latency.
+   * - ``fill_snap`` (``clk_core``)
+     - scheduler (``clk_div4``)
+     - 4, 3 -start
+     - The snapshot loads only at ``clk_div4`` edges and holds for the whole
+       scheduler cycle.
+   * - scheduler ``res_*`` (``clk_div4``)
+     - ``inc_a``, ``inc_b``, ``en_a``, ``en_b`` and the flush decision
+       (``clk_core``)
+     - 4, 3 -end
+     - The results hold for a whole ``clk_div4`` period and are written only
+       in its last ``clk_core`` cycle (``phase = 3``).
+   * - config agent rate port registers (``clk_core``)
+     - rate RAM pins (``clk_div4``)
+     - 4, 3 -start
+     - The registers load at a ``clk_div4`` edge and hold until the next one,
+       where the RAM takes them.
+
+Paths between ``hclk`` and ``clk_core`` are a request and acknowledge
+handshake through two-flop synchronizers, with data held while the request is
+up. They are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
+with ``set_false_path -hold``.
+
+SRAM models
+-----------
+
+The 14 macros are the kit's fakeram abstracts, and these results rest on
+them:
+
+- Timing into and out of the macros, from a typical-only Liberty used at
+  every corner (218 ps clock to ``rd_out``, 50 ps setup). This covers the bank
+  pins, the read capture, the calendar read and the rate RAM reads. Port
+  timing in the Liberty view does not pass through a macro.
+- Power and IR drop, from the macro estimates of 1.5 mW (256x64), 1.0 mW
+  (256x34) and 0.4 mW (64x28), 15.6 mW for the 14 macros of one block and
+  187 mW for twelve blocks.
+- Size, pin positions and blockages, from the kit's abstract LEF. DRC and
+  LVS judge only what the kit draws for the macros.
+- Function, from the project's own simulation models, since the kit's
+  Verilog ORs each write into the old word.
+
+Every figure resting on them is an estimate.
+
+Power and IR drop
+-----------------
+
+The block is held to a static IR drop of 3% of the supply (21 mV at 0.7 V)
+from its own supply pins to its cells, with every M6 strap fed along its
+length. The figure has not been measured yet. A
+chip's drops add across levels, so the top-level grid must deliver the supply
+at those straps within the chip budget less the block's 3%. The banks, which
+draw 10 mA each, stand in the middle of the block, so the top grid must reach
+the straps over the whole block and not only at its edges. The block's
+signals use M1 to M7, so the top grid lands on the M6 straps through M7.
