@@ -1,0 +1,401 @@
+// Per-flow queue control with row order lists, bank free maps and unit admission.
+module fsr_qctl #(
+  parameter int NUM_FLOWS = 64
+) (
+  input  logic        clk_core,
+  input  logic        rst,
+  input  logic [1:0]  phase,
+
+  // PAGE STATE
+  input  logic        page_valid,
+  input  logic        page_act,
+  input  logic        pend,
+  input  logic        pend_page,
+
+  // ADMISSION
+  input  logic        adm_req,
+  input  logic [5:0]  adm_flow,
+  input  logic [2:0]  adm_rows,
+  output logic        adm_ok,
+
+  // BUFFER
+  output logic [7:0]  next_free0,
+  output logic [7:0]  next_free1,
+  output logic        more_free_bank,
+  output logic        walker_busy,
+  input  logic        alloc_valid,
+  input  logic        alloc_bank,
+  input  logic [7:0]  alloc_row,
+  input  logic [5:0]  alloc_flow,
+  input  logic        alloc_last_ok,
+  input  logic [2:0]  alloc_unit_rows,
+  input  logic        rel_valid,
+  input  logic [5:0]  rel_flow,
+  input  logic [2:0]  rel_unit_rows,
+
+  // REFILL
+  input  logic [5:0]  look_flow,
+  output logic        look_nonempty,
+  output logic        look_bank,
+  output logic [7:0]  look_row,
+  output logic        look_en,
+  input  logic        pop_valid,
+  input  logic [5:0]  pop_flow,
+
+  // SCHEDULER
+  input  logic        res_valid,
+  input  logic [5:0]  res_flow,
+  input  logic        res_en_a,
+  input  logic        res_en_b,
+  input  logic        res_va,
+  input  logic        res_vb,
+  input  logic [5:0]  sched_flow,
+  output logic [3:0]  fill_snap,
+
+  // CONFIG AGENT
+  input  logic [5:0]  stat_flow,
+  output logic [3:0]  stat_ccnt,
+  output logic [3:0]  stat_rcnt,
+  output logic        stat_en
+);
+
+  localparam int SLOTS = 8;
+  localparam int ROWS = 256;
+
+  function automatic logic in_range(input logic [5:0] flow);
+    return {1'b0, flow} < 7'(NUM_FLOWS);
+  endfunction
+
+  // Lowest free row of a bank, as a balanced tree of eight levels.
+  function automatic logic [7:0] first_free(input logic [ROWS-1:0] map);
+    logic [ROWS-1:0] found;
+    logic [7:0]      index [ROWS];
+    for (int i = 0; i < ROWS; i++) begin
+      found[i] = map[i];
+      index[i] = 8'd0;
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int i = 0; i < (ROWS >> (level + 1)); i++) begin
+        index[i] = found[2 * i] ? index[2 * i] : (index[2 * i + 1] | (8'd1 << level));
+        found[i] = found[2 * i] | found[2 * i + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // PER-FLOW STATE
+  logic [2:0]           head [NUM_FLOWS];         // order list position of the oldest row
+  logic [3:0]           ccnt [NUM_FLOWS];         // committed rows
+  logic [3:0]           used [NUM_FLOWS];         // committed and reserved rows
+  logic [8:0]           order [NUM_FLOWS][SLOTS]; // {bank, row}
+  logic [NUM_FLOWS-1:0] en_a;
+  logic [NUM_FLOWS-1:0] en_b;
+  logic [NUM_FLOWS-1:0] en_active;
+
+  assign en_active = page_act ? en_b : en_a;
+
+  // BANK STATE
+  logic [ROWS-1:0] free_map0;
+  logic [ROWS-1:0] free_map1;
+  logic [8:0]      free0;
+  logic [8:0]      free1;
+  logic [8:0]      unw;       // reserved rows not yet written
+  logic [1:0]      wu;        // rows of the unit in the write stage already written
+
+  // LOOKUP FOR THE REFILL
+  // The head entry is kept for one cycle, because the pop of a flow follows its lookup.
+  logic       look_hit;
+  logic [8:0] look_entry;
+  logic [8:0] pop_entry;
+
+  assign look_hit = in_range(look_flow);
+  assign look_entry = order[look_flow][head[look_flow]];
+  assign look_nonempty = look_hit & (ccnt[look_flow] != 4'd0);
+  assign look_bank = look_entry[8];
+  assign look_row = look_entry[7:0];
+  assign look_en = look_hit & page_valid & en_active[look_flow];
+
+  always_ff @(posedge clk_core) begin
+    pop_entry <= look_entry;
+  end
+
+  // ADMISSION
+  // A granted reservation is added to the counters one cycle later, and the decision in that
+  // cycle adds it in directly, so a header right behind another of the same flow sees it.
+  logic       adm_enabled;
+  logic [2:0] adm_late_rows;
+  logic [2:0] adm_late_same;
+  logic       adm_room;
+  logic [9:0] adm_need;
+  logic       adm_space;
+  logic       adm_go;
+  logic [5:0] adm_done_flow;
+  logic [2:0] adm_done_rows;
+
+  always_comb begin
+    if (page_valid) begin
+      adm_enabled = en_active[adm_flow];
+    end else if (pend) begin
+      adm_enabled = pend_page ? en_b[adm_flow] : en_a[adm_flow];
+    end else begin
+      adm_enabled = 1'b0;
+    end
+  end
+
+  assign adm_late_rows = adm_ok ? adm_done_rows : 3'd0;
+  assign adm_late_same = (adm_done_flow == adm_flow) ? adm_late_rows : 3'd0;
+  assign adm_room = ({1'b0, used[adm_flow]} + {2'b00, adm_late_same} + {2'b00, adm_rows}) <= 5'd8;
+  assign adm_need = {1'b0, unw} + {7'd0, adm_late_rows} + {7'd0, adm_rows};
+  assign adm_space = ({1'b0, free0} >= adm_need) & ({1'b0, free1} >= adm_need);
+  assign adm_go = adm_req & in_range(adm_flow) & adm_enabled & adm_room & adm_space;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      adm_ok <= 1'b0;
+    end else begin
+      adm_ok <= adm_go;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    adm_done_flow <= adm_flow;
+    adm_done_rows <= adm_rows;
+  end
+
+  // WRITE POSITION
+  // The write stage holds its flow for a whole clk_div2 period, and a pop or a flush keeps
+  // head plus ccnt, so the tail of that flow is looked up one cycle ahead.
+  logic [2:0] tail;
+  logic [2:0] alloc_pos;
+  logic       commit;
+
+  always_ff @(posedge clk_core) begin
+    tail <= head[alloc_flow] + ccnt[alloc_flow][2:0];
+  end
+
+  assign alloc_pos = tail + {1'b0, wu};
+  assign commit = alloc_valid & alloc_last_ok;
+
+  always_ff @(posedge clk_core) begin
+    if (alloc_valid) begin
+      order[alloc_flow][alloc_pos] <= {alloc_bank, alloc_row};
+    end
+  end
+
+  // FLUSH OF A DISABLED FLOW
+  // The flush waits two cycles after the enable is written and checks it again in each, so a
+  // pop granted from the old enable has happened before the rows are freed.
+  logic       flush_stage1;
+  logic       flush_stage2;
+  logic [5:0] flush_flow;
+  logic       flush_disabled;
+  logic       flush_go;
+
+  assign flush_disabled = page_valid & !en_active[flush_flow];
+  assign flush_go = flush_stage2 & flush_disabled & (ccnt[flush_flow] != 4'd0) & !walker_busy & !rel_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      flush_stage1 <= 1'b0;
+      flush_stage2 <= 1'b0;
+    end else begin
+      flush_stage1 <= res_valid & (phase == 2'd3);
+      flush_stage2 <= flush_stage1 & flush_disabled;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (res_valid && phase == 2'd3) begin
+      flush_flow <= res_flow;
+    end
+  end
+
+  // ENABLES FROM THE SCHEDULER
+  // Results are written only in the last clk_core cycle of a clk_div4 period (multicycle 4).
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      en_a <= '0;
+      en_b <= '0;
+    end else if (res_valid && phase == 2'd3) begin
+      if (res_va) begin
+        en_a[res_flow] <= res_en_a;
+      end
+      if (res_vb) begin
+        en_b[res_flow] <= res_en_b;
+      end
+    end
+  end
+
+  // PER-FLOW COUNTERS
+  logic [NUM_FLOWS-1:0] pop_hit;
+  logic [NUM_FLOWS-1:0] commit_hit;
+  logic [NUM_FLOWS-1:0] flush_hit;
+  logic [NUM_FLOWS-1:0] adm_hit;
+  logic [NUM_FLOWS-1:0] rel_hit;
+
+  always_comb begin
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      pop_hit[f] = pop_valid & (pop_flow == 6'(f));
+      commit_hit[f] = commit & (alloc_flow == 6'(f));
+      flush_hit[f] = flush_go & (flush_flow == 6'(f));
+      adm_hit[f] = adm_ok & (adm_done_flow == 6'(f));
+      rel_hit[f] = rel_valid & (rel_flow == 6'(f));
+    end
+  end
+
+  // A pop and a commit of one flow can meet in one cycle, and both take effect.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        head[f] <= 3'd0;
+        ccnt[f] <= 4'd0;
+        used[f] <= 4'd0;
+      end
+    end else begin
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        head[f] <= head[f] + 3'(pop_hit[f]) + (flush_hit[f] ? ccnt[f][2:0] : 3'd0);
+        ccnt[f] <= (flush_hit[f] ? 4'd0 : ccnt[f]) + (commit_hit[f] ? {1'b0, alloc_unit_rows} : 4'd0) - 4'(pop_hit[f]);
+        used[f] <= used[f] + (adm_hit[f] ? {1'b0, adm_done_rows} : 4'd0) - 4'(pop_hit[f]) - (rel_hit[f] ? {1'b0, rel_unit_rows} : 4'd0) - (flush_hit[f] ? ccnt[f] : 4'd0);
+      end
+    end
+  end
+
+  // RELEASE WALKER
+  // Frees one order list entry a cycle: the written rows of a failed unit, or a flushed flow.
+  logic       walk_active;
+  logic [5:0] walk_flow;
+  logic [2:0] walk_pos;
+  logic [3:0] walk_left;
+  logic       walk_free;
+  logic [8:0] walk_entry;
+  logic       walk_start;
+
+  assign walk_start = (rel_valid & (wu != 2'd0)) | flush_go;
+  assign walker_busy = walk_active | walk_free;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      walk_active <= 1'b0;
+      walk_free <= 1'b0;
+    end else begin
+      walk_active <= walk_start | (walk_active & (walk_left != 4'd1));
+      walk_free <= walk_active;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rel_valid) begin
+      walk_flow <= rel_flow;
+      walk_pos <= tail;
+      walk_left <= {2'b00, wu};
+    end else if (flush_go) begin
+      walk_flow <= flush_flow;
+      walk_pos <= head[flush_flow];
+      walk_left <= ccnt[flush_flow];
+    end else if (walk_active) begin
+      walk_pos <= walk_pos + 3'd1;
+      walk_left <= walk_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    walk_entry <= order[walk_flow][walk_pos];
+  end
+
+  // FREE MAPS AND COUNTS
+  logic alloc0;
+  logic alloc1;
+  logic pop0;
+  logic pop1;
+  logic walk0;
+  logic walk1;
+
+  assign alloc0 = alloc_valid & !alloc_bank;
+  assign alloc1 = alloc_valid & alloc_bank;
+  assign pop0 = pop_valid & !pop_entry[8];
+  assign pop1 = pop_valid & pop_entry[8];
+  assign walk0 = walk_free & !walk_entry[8];
+  assign walk1 = walk_free & walk_entry[8];
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      free_map0 <= '1;
+      free_map1 <= '1;
+      free0 <= 9'(ROWS);
+      free1 <= 9'(ROWS);
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (alloc0 && alloc_row == 8'(r)) begin
+          free_map0[r] <= 1'b0;
+        end
+        if (alloc1 && alloc_row == 8'(r)) begin
+          free_map1[r] <= 1'b0;
+        end
+        if ((pop0 && pop_entry[7:0] == 8'(r)) || (walk0 && walk_entry[7:0] == 8'(r))) begin
+          free_map0[r] <= 1'b1;
+        end
+        if ((pop1 && pop_entry[7:0] == 8'(r)) || (walk1 && walk_entry[7:0] == 8'(r))) begin
+          free_map1[r] <= 1'b1;
+        end
+      end
+      free0 <= free0 - 9'(alloc0) + 9'(pop0) + 9'(walk0);
+      free1 <= free1 - 9'(alloc1) + 9'(pop1) + 9'(walk1);
+    end
+  end
+
+  // Bits are cleared only at clk_div2 edges, so a result one cycle old is ready for the next write.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      next_free0 <= 8'd0;
+      next_free1 <= 8'd0;
+      more_free_bank <= 1'b0;
+    end else begin
+      next_free0 <= first_free(free_map0);
+      next_free1 <= first_free(free_map1);
+      more_free_bank <= free1 > free0;
+    end
+  end
+
+  // RESERVATION COUNT
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      unw <= 9'd0;
+      wu <= 2'd0;
+    end else begin
+      unw <= unw + {6'd0, adm_late_rows} - 9'(alloc_valid) - (rel_valid ? 9'(rel_unit_rows) - 9'(wu) : 9'd0);
+      if (rel_valid || commit) begin
+        wu <= 2'd0;
+      end else if (alloc_valid) begin
+        wu <= wu + 2'd1;
+      end
+    end
+  end
+
+  // FILL SNAPSHOT
+  // Loaded only at clk_div4 edges, and read by the scheduler over a whole period (multicycle 4).
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      fill_snap <= 4'd0;
+    end else if (phase == 2'd3) begin
+      fill_snap <= in_range(sched_flow) ? ccnt[sched_flow] : 4'd0;
+    end
+  end
+
+  // STATUS LOOKUP
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      stat_ccnt <= 4'd0;
+      stat_rcnt <= 4'd0;
+      stat_en <= 1'b0;
+    end else if (in_range(stat_flow)) begin
+      stat_ccnt <= ccnt[stat_flow];
+      stat_rcnt <= used[stat_flow] - ccnt[stat_flow];
+      stat_en <= page_valid & en_active[stat_flow];
+    end else begin
+      stat_ccnt <= 4'd0;
+      stat_rcnt <= 4'd0;
+      stat_en <= 1'b0;
+    end
+  end
+
+endmodule
