@@ -170,6 +170,7 @@ module fsr #(
   logic [5:0]  rel_flow;
   logic [2:0]  rel_unit_rows;
   logic        walker_busy;
+  logic        look_valid;
   logic [5:0]  look_flow;
   logic        look_nonempty;
   logic        look_bank;
@@ -228,6 +229,7 @@ module fsr #(
     .rel_flow        (rel_flow),
     .rel_unit_rows   (rel_unit_rows),
     .walker_busy     (walker_busy),
+    .look_valid      (look_valid),
     .look_flow       (look_flow),
     .look_nonempty   (look_nonempty),
     .look_bank       (look_bank),
@@ -351,6 +353,7 @@ module fsr #(
     .eg_valid      (eg_valid),
     .eg_first      (eg_first),
     .eg_data       (eg_data),
+    .look_valid    (look_valid),
     .look_flow     (look_flow),
     .look_nonempty (look_nonempty),
     .look_bank     (look_bank),

@@ -34,6 +34,7 @@ module fsr_qctl #(
   input  logic [2:0]  rel_unit_rows,
 
   // REFILL
+  input  logic        look_valid,
   input  logic [5:0]  look_flow,
   output logic        look_nonempty,
   output logic        look_bank,
@@ -102,21 +103,31 @@ module fsr_qctl #(
   logic [8:0]      unw;       // reserved rows not yet written
   logic [1:0]      wu;        // rows of the unit in the write stage already written
 
-  // LOOKUP FOR THE REFILL
-  // The head entry is kept for one cycle, because the pop of a flow follows its lookup.
+  // ORDER LIST PORT
+  // One read port serves the refill and the release walker. The refill looks up in cycles with
+  // look_valid, at most every second cycle, and the walker reads in the others.
   logic       look_hit;
-  logic [8:0] look_entry;
-  logic [8:0] pop_entry;
+  logic       walk_flush;
+  logic [5:0] walk_flow;
+  logic [2:0] walk_pos;
+  logic [5:0] port_flow;
+  logic [2:0] port_pos;
+  logic [8:0] port_entry;
+  logic [8:0] port_last;  // entry read in the previous cycle
+
+  assign port_flow = look_valid ? look_flow : walk_flow;
+  assign port_pos = look_valid ? head[look_flow] : walk_pos;
+  assign port_entry = order[port_flow][port_pos];
 
   assign look_hit = in_range(look_flow);
-  assign look_entry = order[look_flow][head[look_flow]];
   assign look_nonempty = look_hit & (ccnt[look_flow] != 4'd0);
-  assign look_bank = look_entry[8];
-  assign look_row = look_entry[7:0];
+  assign look_bank = port_entry[8];
+  assign look_row = port_entry[7:0];
   assign look_en = look_hit & page_valid & en_active[look_flow];
 
+  // A pop frees the head entry of the lookup one cycle before it.
   always_ff @(posedge clk_core) begin
-    pop_entry <= look_entry;
+    port_last <= port_entry;
   end
 
   // ADMISSION
@@ -179,6 +190,18 @@ module fsr_qctl #(
   always_ff @(posedge clk_core) begin
     if (alloc_valid) begin
       order[alloc_flow][alloc_pos] <= {alloc_bank, alloc_row};
+    end
+  end
+
+  // ROWS OF THE UNIT IN THE WRITE STAGE
+  // A unit that fails has at most three rows written, and the walker frees them from here.
+  logic [8:0] unit_row [3];
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < 3; i++) begin
+      if (alloc_valid && wu == 2'(i)) begin
+        unit_row[i] <= {alloc_bank, alloc_row};
+      end
     end
   end
 
@@ -261,16 +284,18 @@ module fsr_qctl #(
   end
 
   // RELEASE WALKER
-  // Frees one order list entry a cycle: the written rows of a failed unit, or a flushed flow.
+  // Frees one row a step: the written rows of a failed unit from unit_row, or the committed
+  // rows of a flushed flow from the order list, where a step waits for a cycle without lookup.
   logic       walk_active;
-  logic [5:0] walk_flow;
-  logic [2:0] walk_pos;
   logic [3:0] walk_left;
+  logic       walk_step;
   logic       walk_free;
+  logic [1:0] walk_slot;
   logic [8:0] walk_entry;
   logic       walk_start;
 
   assign walk_start = (rel_valid & (wu != 2'd0)) | flush_go;
+  assign walk_step = walk_active & (!walk_flush | !look_valid);
   assign walker_busy = walk_active | walk_free;
 
   always_ff @(posedge clk_core) begin
@@ -278,28 +303,41 @@ module fsr_qctl #(
       walk_active <= 1'b0;
       walk_free <= 1'b0;
     end else begin
-      walk_active <= walk_start | (walk_active & (walk_left != 4'd1));
-      walk_free <= walk_active;
+      walk_active <= walk_start | (walk_active & !(walk_step & (walk_left == 4'd1)));
+      walk_free <= walk_step;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (rel_valid) begin
-      walk_flow <= rel_flow;
-      walk_pos <= tail;
+      walk_flush <= 1'b0;
+      walk_pos <= 3'd0;
       walk_left <= {2'b00, wu};
     end else if (flush_go) begin
+      walk_flush <= 1'b1;
       walk_flow <= flush_flow;
       walk_pos <= head[flush_flow];
       walk_left <= ccnt[flush_flow];
-    end else if (walk_active) begin
+    end else if (walk_step) begin
       walk_pos <= walk_pos + 3'd1;
       walk_left <= walk_left - 4'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    walk_entry <= order[walk_flow][walk_pos];
+    walk_slot <= walk_pos[1:0];
+  end
+
+  always_comb begin
+    if (walk_flush) begin
+      walk_entry = port_last;
+    end else if (walk_slot[1]) begin
+      walk_entry = unit_row[2];
+    end else if (walk_slot[0]) begin
+      walk_entry = unit_row[1];
+    end else begin
+      walk_entry = unit_row[0];
+    end
   end
 
   // FREE MAPS AND COUNTS
@@ -312,8 +350,8 @@ module fsr_qctl #(
 
   assign alloc0 = alloc_valid & !alloc_bank;
   assign alloc1 = alloc_valid & alloc_bank;
-  assign pop0 = pop_valid & !pop_entry[8];
-  assign pop1 = pop_valid & pop_entry[8];
+  assign pop0 = pop_valid & !port_last[8];
+  assign pop1 = pop_valid & port_last[8];
   assign walk0 = walk_free & !walk_entry[8];
   assign walk1 = walk_free & walk_entry[8];
 
@@ -331,10 +369,10 @@ module fsr_qctl #(
         if (alloc1 && alloc_row == 8'(r)) begin
           free_map1[r] <= 1'b0;
         end
-        if ((pop0 && pop_entry[7:0] == 8'(r)) || (walk0 && walk_entry[7:0] == 8'(r))) begin
+        if ((pop0 && port_last[7:0] == 8'(r)) || (walk0 && walk_entry[7:0] == 8'(r))) begin
           free_map0[r] <= 1'b1;
         end
-        if ((pop1 && pop_entry[7:0] == 8'(r)) || (walk1 && walk_entry[7:0] == 8'(r))) begin
+        if ((pop1 && port_last[7:0] == 8'(r)) || (walk1 && walk_entry[7:0] == 8'(r))) begin
           free_map1[r] <= 1'b1;
         end
       end

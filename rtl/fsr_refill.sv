@@ -15,6 +15,7 @@ module fsr_refill #(
   output logic [131:0] eg_data,
 
   // QUEUE CONTROL
+  output logic         look_valid,
   output logic [5:0]   look_flow,
   input  logic         look_nonempty,
   input  logic         look_bank,
@@ -245,6 +246,8 @@ module fsr_refill #(
     s2_flow <= entry[5:0];
   end
 
+  // The queue head is looked up only in cycles with look_valid, and qctl's walker takes the port in the others.
+  assign look_valid = s2_valid;
   assign look_flow = s2_flow;
 
   // PER-FLOW STATE
