@@ -271,8 +271,7 @@ module fsr_refill #(
   logic        s3_valid;
   logic        s3_use;
   logic [5:0]  s3_flow;
-  logic [15:0] s3_acc;
-  logic [15:0] s3_inc;
+  logic [16:0] s3_sum;        // {carry, new acc}
   logic        s3_en;
   logic        s3_nonempty;
   logic        s3_bank;
@@ -290,8 +289,7 @@ module fsr_refill #(
 
   always_ff @(posedge clk_core) begin
     s3_flow <= s2_flow;
-    s3_acc <= acc_pick;
-    s3_inc <= inc_pick;
+    s3_sum <= {1'b0, acc_pick} + {1'b0, inc_pick};
     s3_en <= look_en;
     s3_nonempty <= look_nonempty;
     s3_bank <= look_bank;
@@ -299,13 +297,13 @@ module fsr_refill #(
   end
 
   // CARRY AND GRANT
-  logic [16:0] sum;
-  logic        update;
-  logic        grant;
+  // The sum is formed in stage 3, so only the grant and the pop decode in qctl remain in the
+  // cycle that ends at t0+4.
+  logic update;
+  logic grant;
 
-  assign sum = {1'b0, s3_acc} + {1'b0, s3_inc};
   assign update = s3_use & s3_en;
-  assign grant = update & sum[16] & s3_nonempty;
+  assign grant = update & s3_sum[16] & s3_nonempty;
 
   assign pop_valid = grant;
   assign pop_flow = s3_flow;
@@ -317,7 +315,7 @@ module fsr_refill #(
     end else begin
       for (int f = 0; f < NUM_FLOWS; f++) begin
         if (update && s3_flow == 6'(f)) begin
-          acc[f] <= sum[15:0];
+          acc[f] <= s3_sum[15:0];
         end
       end
     end
