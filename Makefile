@@ -1,0 +1,71 @@
+include flow/config.mk
+
+OUT := build/pd
+LOGS := $(OUT)/logs
+OPENROAD := openroad -exit -no_init
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: all synth floorplan pdn place early check-floorplan signoff clean FORCE
+all: place
+
+# STAGE STAMPS
+# A stage runs again only when the hash of its inputs changes, because build/ may
+# be restored with new timestamps. Each stamp holds that hash, and the next stage
+# hashes the stamp among its own inputs.
+define stage
+@mkdir -p $(LOGS) $(OUT)/reports; \
+hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+if [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] && [ -s $(3) ]; then \
+  echo "$(notdir $(3)) is up to date"; \
+else \
+  echo "building $(notdir $(3))"; \
+  rm -f $@; \
+  $(1) > $(LOGS)/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(LOGS)/$(basename $(notdir $@)).log; exit 1; }; \
+  echo $$hash > $@; \
+fi
+endef
+
+# LIBERTY
+# abc reads no gzip, so the kit's views are unpacked outside the repository.
+$(OUT)/lib/unpacked:
+	@mkdir -p $(OUT)/lib
+	@for corner in SS FF; do for vt in R L SL; do \
+	  cp $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(OUT)/lib/; \
+	  for view in INVBUF_$${vt}VT_$${corner}_nldm_220122 SIMPLE_$${vt}VT_$${corner}_nldm_211120 \
+	              AO_$${vt}VT_$${corner}_nldm_211120 OA_$${vt}VT_$${corner}_nldm_211120; do \
+	    gunzip -c $(PLATFORM_LIBS)/asap7sc7p5t_$$view.lib.gz > $(OUT)/lib/asap7sc7p5t_$$view.lib; \
+	  done; done; done
+	@touch $@
+
+# STAGES
+synth: $(OUT)/synth.stamp
+$(OUT)/synth.stamp: FORCE $(OUT)/lib/unpacked
+	$(call stage,yosys -c flow/synth.tcl,$(DESIGN_JSON) $(RTL) flow/config.mk flow/synth.tcl flow/platform.tcl,$(OUT)/synth.v)
+
+floorplan: $(OUT)/floorplan.stamp
+$(OUT)/floorplan.stamp: $(OUT)/synth.stamp FORCE
+	$(call stage,$(OPENROAD) flow/floorplan.tcl,$< flow/floorplan.tcl flow/platform.tcl,$(OUT)/floorplan.odb)
+
+pdn: $(OUT)/pdn.stamp
+$(OUT)/pdn.stamp: $(OUT)/floorplan.stamp FORCE
+	$(call stage,$(OPENROAD) flow/pdn.tcl,$< flow/pdn.tcl flow/platform.tcl,$(OUT)/pdn.odb)
+
+place: $(OUT)/place.stamp
+$(OUT)/place.stamp: $(OUT)/pdn.stamp FORCE
+	$(call stage,$(OPENROAD) flow/place.tcl,$< flow/place.tcl flow/scan_chains.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/place.odb)
+
+# CHECKS
+early: place
+	signoff run signoff/fsr.toml --early $(OUT)/place.odb --out $(OUT)/early
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: place
+	signoff run signoff/fsr.toml
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:
