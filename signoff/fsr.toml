@@ -1,0 +1,67 @@
+include = "signoff/fsr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pd/synth.v"
+odb = "build/pd/final.odb"
+gds = "build/pd/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's models OR each write into the old word, and fakeram7_64x28 has none.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives the reset of every register directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb/req$*", "u_ahb/ack$*", "u_clkgen/core_run$*", "u_ahb/events[*"]
+reason = "AHB request and acknowledge levels, the core run flag and the sticky event bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb/command_*", "u_ahb/agent_rdata*", "u_ahb/agent_err*"]
+reason = "command and result words are held stable while their handshake level is up"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the AHB slave takes every transfer alone and grants every access, so burst type and protection carry nothing"
