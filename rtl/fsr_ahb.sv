@@ -675,4 +675,8 @@ module fsr_ahb #(
         end
     end
 
+    // MULTICYCLE CHECK
+    // The rate port changes only at clk_div4 edges, so the rate RAM pins hold for a whole period.
+    assert property (@(posedge clk_core) disable iff (rst) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
+
 endmodule

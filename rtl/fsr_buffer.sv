@@ -243,4 +243,11 @@ module fsr_buffer (
     end
   end
 
+  // MULTICYCLE CHECKS
+  // The write row changes only at clk_div2 edges, so wd_in holds for a whole clk_div2 period.
+  // The capture loads at the clk_div2 edge after its read's macro edge, before the macro output moves.
+  assert property (@(posedge clk_core) disable iff (rst) !$past(div2_last) |-> $stable(write_data));
+  assert property (@(posedge clk_core) disable iff (rst) read_wait2 |-> div2_last);
+  assert property (@(posedge clk_core) disable iff (rst) !$past(read_wait2) |-> $stable(rd_row_data));
+
 endmodule

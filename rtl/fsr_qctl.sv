@@ -436,4 +436,11 @@ module fsr_qctl #(
     end
   end
 
+  // MULTICYCLE CHECKS
+  // fill_snap changes only at clk_div4 edges, and the scheduler's results are taken only in the
+  // last clk_core cycle of a clk_div4 period.
+  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> $stable(fill_snap));
+  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
+  assert property (@(posedge clk_core) disable iff (rst) flush_stage1 |-> $past(phase == 2'd3));
+
 endmodule

@@ -495,4 +495,10 @@ module fsr_refill #(
     end
   end
 
+  // MULTICYCLE CHECKS
+  // The scheduler's results hold over the whole clk_div4 period, and the increments are written
+  // only in its last clk_core cycle.
+  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> $stable({res_valid, res_flow, res_inc_a, res_inc_b, res_va, res_vb}));
+  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> ($stable(inc_a) && $stable(inc_b)));
+
 endmodule
