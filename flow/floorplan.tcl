@@ -110,6 +110,11 @@ proc on_track {y} {
 # share it, and the rows between bank 1 and the calendar RAMs must stay 14 um long.
 set channel 20.0
 set halo 1.08
+
+# Stacked macros stand 20 M4 pitches apart. Flush, the lowest pin of the upper
+# macro sits against the obstruction of the lower one and the router leaves an
+# M4 spacing fault there that it cannot clear.
+set stack_gap 0.96
 set data_width [macro_width [find_macro u_buffer/u_bank0_data0/*]]
 set east_width [expr {max(32.0, ($core_width - 2 * $data_width - $channel) / 2.0)}]
 set west_width [expr {$core_width - 2 * $data_width - $channel - $east_width}]
@@ -124,7 +129,7 @@ foreach lane {data0 data1 data2 data3 side} {
     -location [list [expr {$bank0_edge - [macro_width $bank0]}] $y]
   place_macro -macro_name [$bank1 getName] -orientation R0 \
     -location [list $bank1_edge $y]
-  set y [expr {$y + [macro_height $bank0]}]
+  set y [on_track [expr {$y + [macro_height $bank0] + $stack_gap}]]
 }
 
 # Calendar RAMs flush with the east edge at mid-height, pins facing the refill.
@@ -136,7 +141,7 @@ set calendar_b [find_macro u_refill/u_cal_b/*]
 place_macro -macro_name [$calendar_a getName] -orientation R0 \
   -location [list [expr {$core_right - [macro_width $calendar_a]}] [on_track $middle]]
 place_macro -macro_name [$calendar_b getName] -orientation R0 \
-  -location [list [expr {$core_right - [macro_width $calendar_b]}] [on_track [expr {$middle - [macro_height $calendar_b]}]]]
+  -location [list [expr {$core_right - [macro_width $calendar_b]}] [on_track [expr {$middle - [macro_height $calendar_b] - $stack_gap}]]]
 
 # Rate RAMs in the north-east corner beside the scheduler and the AHB unit.
 set rate_a [find_macro u_sched/u_rate_a/*]
@@ -144,7 +149,7 @@ set rate_b [find_macro u_sched/u_rate_b/*]
 place_macro -macro_name [$rate_a getName] -orientation R0 \
   -location [list [expr {$core_right - [macro_width $rate_a]}] [on_track [expr {$core_top - [macro_height $rate_a]}]]]
 place_macro -macro_name [$rate_b getName] -orientation R0 \
-  -location [list [expr {$core_right - [macro_width $rate_b]}] [on_track [expr {$core_top - [macro_height $rate_a] - [macro_height $rate_b]}]]]
+  -location [list [expr {$core_right - [macro_width $rate_b]}] [on_track [expr {$core_top - [macro_height $rate_a] - [macro_height $rate_b] - $stack_gap}]]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
