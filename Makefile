@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place early check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan pdn place early check-floorplan picture signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -64,6 +64,12 @@ check-floorplan: place
 
 signoff: place
 	signoff run signoff/fsr.toml
+
+# LAYOUT PICTURE
+# doc/layout_placed.png is committed, so reviewers see the placement by unit.
+picture: place
+	ODB_FILE=$(OUT)/place.odb BOX_FILE=$(OUT)/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd box_file=$(OUT)/boxes.txt -rd png_file=doc/layout_placed.png
 
 clean:
 	rm -rf $(OUT)
