@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place early check-floorplan picture signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final early check-floorplan picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -55,6 +55,27 @@ place: $(OUT)/place.stamp
 $(OUT)/place.stamp: $(OUT)/pdn.stamp FORCE
 	$(call stage,$(OPENROAD) flow/place.tcl,$< flow/place.tcl flow/scan_chains.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/place.odb)
 
+cts: $(OUT)/cts.stamp
+$(OUT)/cts_slow.stamp: $(OUT)/place.stamp FORCE
+	$(call stage,$(OPENROAD) flow/cts.tcl,$< flow/cts.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_slow.odb)
+
+$(OUT)/cts.stamp: $(OUT)/cts_slow.stamp FORCE
+	$(call stage,$(OPENROAD) flow/hold.tcl,$< flow/hold.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts.odb)
+
+route: $(OUT)/route.stamp
+$(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
+	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
+
+final: $(OUT)/views_FF.stamp
+$(OUT)/final.stamp: $(OUT)/route.stamp FORCE
+	$(call stage,$(OPENROAD) flow/final.tcl,$< flow/final.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/final.gds)
+
+$(OUT)/views_SS.stamp: $(OUT)/final.stamp FORCE
+	$(call stage,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl,$< flow/views.tcl constraints/func.sdc,$(OUT)/fsr_SS.lib)
+
+$(OUT)/views_FF.stamp: $(OUT)/views_SS.stamp FORCE
+	$(call stage,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl,$< flow/views.tcl constraints/func.sdc,$(OUT)/fsr_FF.lib)
+
 # CHECKS
 early: place
 	signoff run signoff/fsr.toml --early $(OUT)/place.odb --out $(OUT)/early
@@ -62,8 +83,25 @@ early: place
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-signoff: place
-	signoff run signoff/fsr.toml
+clock-report: final
+	CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
+
+scan-shift: final
+	python3 scripts/scan_shift.py $(OUT)/final.v
+
+four-state:
+	python3 scripts/four_state.py
+
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run signoff/fsr.toml --out build/signoff/fsr || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # LAYOUT PICTURE
 # doc/layout_placed.png is committed, so reviewers see the placement by unit.
