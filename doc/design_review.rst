@@ -4,9 +4,10 @@ Ooty-FSR design review
 The plan was reviewed before any design work, with only the requirements and
 the plan at hand, by working concrete cases through it. Rows R1 to R9 are the findings of that
 review. Rows S1 to S5 come from a second review of the queue, page and flow
-rules, and the plan and interface carry every fix. Bench runs are named by
-their ``+test=`` plusarg. Each multicycle path has a testbench assertion that
-its source holds over the window.
+rules, and the plan and interface carry every fix. Rows T1 and T2 record two
+AHB reset cases settled while the RTL was written. Bench runs are named by
+their ``+test=`` plusarg. Each multicycle exception has an assertion that its
+source holds over the window, in the unit that owns it.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,10 @@ its source holds over the window.
      - serious
      - No clk_div2 register between request and macro. ``ce_in``,
        ``we_in``, ``addr_in`` and the bank choice are one-period clk_core
-       paths. Odd-phase reads are delayed one cycle after capture.
-     - ``test=phases`` (both phases, back to back and spaced, latency 11
-       each), stability assertions, setup at SS
+       paths. The read capture holds until the next capture, and the refill
+       samples it after t0+8 at either phase.
+     - ``test=latency`` (both phases, back to back and spaced, latency 11
+       each), the multicycle assertions in ``fsr_buffer``, setup at SS
    * - R2
      - Units of 5 blocks make a row of 4 and a row of 1. A 5G flow then needs
        10 rows a round for 8 positions and loses 20%, and write demand
@@ -35,8 +37,9 @@ its source holds over the window.
      - serious
      - Counts 8, 12 and 16 only, others are header errors. Rows are always
        whole and peak write demand is 0.89 per clk_div2 cycle.
-     - ``test=workload`` (each legal count at its full share, no drop),
-       ``test=errors`` (illegal counts dropped and counted)
+     - ``test=workload`` (each legal count at its full share),
+       ``test=mixrates`` (5G flows of each count, no drop),
+       ``test=ingress_errors`` (illegal counts dropped and counted)
    * - R3
      - The kit's fakeram models OR each write into the old word and start
        unknown, and ``fakeram7_64x28`` has an empty stub, so no data block
@@ -55,8 +58,8 @@ its source holds over the window.
      - Rows are reserved at the header or the unit is dropped whole. A unit
        commits only with its last row, and a failed or cut-short unit
        releases its rows.
-     - ``test=errors`` (parity in the last word, cut short, full at the
-       header), reference model comparison
+     - ``test=ingress_errors`` (parity in the last word, cut short, full at
+       the header), reference model comparison
    * - R5
      - After a switch to page B and a rewrite of A, ``rst_core_n`` alone
        resets the page bit to A, and the refill sends rows in positions the
@@ -82,24 +85,26 @@ its source holds over the window.
        insertion target, and the divider gates add 37 to 60 ps.
      - moderate
      - LVT clock buffers, RVT flops.
-     - routed insertion delay script, both corners, next milestone (not run
-       yet)
+     - no bench run. The clock tree report of the placed design gives 220 to
+       289 ps at SS on wire estimates. Routed insertion at both corners is
+       not measured yet.
    * - R8
      - The insertion targets differ by 70 ps and leave 10 of the 80 ps
        crossing skew budget. The crossing groups are large and the stock tree
        clocks SRAMs about 150 ps early.
      - moderate
      - Divided trees balanced to the clk_core arrival at the crossing flops
-       within about 40 ps, 420 ps only a ceiling. Macro clock pins hung on
-       the register tree after it is built.
-     - routed skew script at the crossing flops, both corners, next
-       milestone (not run yet)
+       within about 40 ps, 420 ps only a ceiling. Macro and gate clock pins
+       taken off before the tree, gates tapped where their sinks meet the
+       clk_core mean, clk_div2 built by hand in the bank channel.
+     - no bench run. Routed skew at the crossing flops, both corners, is not
+       measured yet.
    * - R9
      - The west edge carries 139 pins, not 138, and the two bank columns
        with their channel are about 53 um wide, not a third of the core.
      - moderate
      - Corrected in the plan.
-     - none needed
+     - no bench run needed
    * - S1
      - The committed tail advanced when the last word passed its checks, but
        the last row could still wait in the write queue. A read of that flow
@@ -146,3 +151,20 @@ its source holds over the window.
        has its rows freed at a scheduler visit. The interface gives the
        reassignment procedure.
      - ``test=reassign``
+   * - T1
+     - A master starts a transfer in the first hclk cycles after ``hresetn``
+       rises. ``hresetn`` is synchronized in the block, so the slave is still
+       in reset at h0 and h1 and drops the transfer with an OKAY.
+     - moderate
+     - None in the RTL, because AMBA requires ``ahb_hreadyout`` high during
+       reset. The first transfer is taken at h2, and the interface and the
+       integration notes require the fabric to hold its masters until then.
+     - ``test=ahb_reset``
+   * - T2
+     - Software reads a core register in the first hclk cycles after a core
+       reset ends, before the hclk side sees the core running.
+     - moderate
+     - The access is answered ERROR and not executed later. Core registers
+       are served 2 to 3 hclk cycles after the core domain runs.
+     - ``test=core_reset`` (first access after a core reset in mid-traffic,
+       ERROR only until the core is seen running)

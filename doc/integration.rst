@@ -4,9 +4,10 @@ Ooty-FSR integration notes
 Ooty-FSR (``fsr``) is a hard block, one per 100G line port, twelve on the
 chip. It sits between the demapper (west edge, across the ODU switch) and the
 FlexE shim (east edge), with its AHB-Lite port on the north edge and reset and
-test pins on the south edge. The outline is twice as tall as wide, about
-111 x 222 um of core before the first synthesis fixes it. Port behaviour and
-registers are specified in the interface document.
+test pins on the south edge. The core is 118.26 x 236.52 um, twice as tall as
+wide, and the die adds 2.16 um on each side for the pins (122.58 x 240.84 um).
+The block is built with 48 flows. Port behaviour and registers are specified
+in the interface document.
 
 Views
 -----
@@ -63,8 +64,15 @@ reset synchronizers.
 
 - After ``rst_core_n`` rises, ``in_ready`` rises within four ``clk_core``
   edges. The demapper and shim need no other signal.
-- The AHB master must not start a transfer to the block in the first two
-  ``hclk`` cycles after ``hresetn`` rises.
+- The fabric must hold its masters off the block in the first two ``hclk``
+  cycles after ``hresetn`` rises (h0 and h1), and the first transfer is taken
+  at h2. AMBA requires ``ahb_hreadyout`` high during reset, and the block
+  synchronizes ``hresetn``, so a transfer in those cycles sees a ready slave
+  that is still in reset. It completes with OKAY and has no effect.
+- Core-side registers answer ERROR until the hclk side sees the core domain
+  running, 2 to 3 ``hclk`` cycles after it leaves reset. An access answered
+  ERROR is never executed later. ID, IRQ_ENABLE and IRQ_STATUS are served
+  throughout a core reset.
 - After a core reset no page is active and every burst carries idles. Software
   writes one page of calendar and rate words, requests a switch to it and
   waits for ``STATUS.pending`` to read 0. A switch takes effect at a request
@@ -86,53 +94,70 @@ ports                      clock      input delay    output delay   left inside
 scan ports (south)         own chain  30% of period  30% of period
 ========================== ========== ============== ============== ==================
 
-Minimum delays are 0. The resets are asynchronous and need no budget. The budgets assume a BUFx4_ASAP7_75t_R driver on every
-input and a 10 fF load on every output. The ingress budget is the tightest,
-because the demapper sits across the ODU switch. Its 139 pins are spread along
-the west edge next to their registers.
+Minimum delays are 0, except on the egress inputs. Their minimum input delay
+is -20 ps, which keeps 20 ps of hold margin below the budget's 0, because their
+registers sit on the late east end of the ``clk_core`` tree and hold is
+repaired on wire estimates that read about 16 ps optimistic there after
+detailed routing. The resets are asynchronous and need no budget. The budgets
+assume a BUFx4_ASAP7_75t_R driver on every input and a 10 fF load on every
+output. The ingress budget is the tightest, because the demapper sits across
+the ODU switch. Each edge's pins are spread evenly along the core span in port
+order, with ``clk_core`` in the middle of the west edge and ``hclk`` in the
+middle of the north edge.
 
 Cross-ratio multicycle paths
 ----------------------------
 
 The divided clocks are internal, so these exceptions matter only to a flat
-timing run of the chip, which must take them from the block's SDC. Each has
-a testbench assertion that its source holds over the window. Every other path
-between ``clk_core`` and a divided clock is timed in one ``clk_core`` period.
+timing run of the chip, which must take them from the block's SDC. Every other
+path between ``clk_core`` and a divided clock is timed in one ``clk_core``
+period. Each exception has an assertion that its source holds over the window,
+in the section ``MULTICYCLE CHECKS`` of the unit that owns it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 12 48
+   :widths: 22 10 40 28
 
-   * - from
-     - to
+   * - from, to
      - setup, hold
      - enable and reason
-   * - write row register (``clk_core``)
-     - ``wd_in`` of both banks (``clk_div2``)
+     - assertion
+   * - write row register ``write_data`` (``clk_core``) to ``wd_in`` of both
+       banks (``clk_div2``)
      - 2, 1 -start
-     - The register loads only at a ``clk_core`` edge that is also a
-       ``clk_div2`` edge, so it holds for the whole ``clk_div2`` period.
-   * - bank ``rd_out`` (``clk_div2``)
-     - read capture (``clk_core``)
-     - 2, 1 -end
-     - The capture register loads only two ``clk_core`` cycles after the
-       macro edge, which fixes the 11-cycle latency.
-   * - ``fill_snap`` (``clk_core``)
-     - scheduler (``clk_div4``)
-     - 4, 3 -start
-     - The snapshot loads only at ``clk_div4`` edges and holds for the whole
-       scheduler cycle.
-   * - scheduler ``res_*`` (``clk_div4``)
-     - ``inc_a``, ``inc_b``, ``en_a``, ``en_b`` and the flush decision
+     - ``div2_last``. The register loads only on ``wq_pop``, which needs
+       ``div2_last``, so it changes only at ``clk_core`` edges that are also
+       ``clk_div2`` edges and holds for the whole ``clk_div2`` period.
+     - ``fsr_buffer``: ``write_data`` stable unless ``div2_last`` was high
+   * - bank ``rd_out`` (``clk_div2``) to read capture ``rd_row_data``
        (``clk_core``)
-     - 4, 3 -end
-     - The results hold for a whole ``clk_div4`` period and are written only
-       in its last ``clk_core`` cycle (``phase = 3``).
-   * - config agent rate port registers (``clk_core``)
-     - rate RAM pins (``clk_div4``)
+     - 2, 1 -end
+     - ``read_wait2``. The capture loads only two ``clk_core`` edges after
+       the macro edge of its read, which fixes the 11-cycle latency.
+     - ``fsr_buffer``: ``read_wait2`` only in a ``div2_last`` cycle, and
+       ``rd_row_data`` stable unless ``read_wait2`` was high
+   * - ``fill_snap`` (``clk_core``, qctl) to the scheduler (``clk_div4``)
      - 4, 3 -start
-     - The registers load at a ``clk_div4`` edge and hold until the next one,
-       where the RAM takes them.
+     - ``phase = 3``. The snapshot loads only at ``clk_div4`` edges and holds
+       for the whole scheduler cycle.
+     - ``fsr_qctl``: ``fill_snap`` stable unless ``phase`` was 3
+   * - scheduler ``res_*`` (``clk_div4``) to ``inc_a``, ``inc_b`` (refill),
+       ``en_a``, ``en_b``, ``flush_stage1``, ``flush_flow`` (qctl)
+     - 4, 3 -end
+     - ``phase = 3``. The results hold for a whole ``clk_div4`` period and
+       are taken only in its last ``clk_core`` cycle.
+     - ``fsr_refill``: ``res_*`` and ``inc_a``, ``inc_b`` stable unless
+       ``phase`` was 3. ``fsr_qctl``: ``en_a``, ``en_b`` stable unless
+       ``phase`` was 3, and ``flush_stage1`` set only after a ``phase = 3``
+       cycle
+   * - config agent rate port ``rate_ce``, ``rate_we``, ``rate_page``,
+       ``rate_addr``, ``rate_wdata`` (``clk_core``) to the rate RAM pins
+       (``clk_div4``)
+     - 4, 3 -start
+     - ``div4_last``. The registers load only on ``rate_start`` and
+       ``rate_end``, both in a ``div4_last`` cycle, and hold until the next
+       ``clk_div4`` edge, where the RAM takes them.
+     - ``fsr_ahb``: the rate port stable unless ``div4_last`` was high
 
 Paths between ``hclk`` and ``clk_core`` are a request and acknowledge
 handshake through two-flop synchronizers, with data held while the request is

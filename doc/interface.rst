@@ -7,7 +7,8 @@ that the FlexE shim asks for on ``eg_*`` with a burst of four 66b blocks,
 either a row of the flow that owns the position or idles. Software sets up the
 calendar and the rate of each flow over AHB-Lite. All ports are sampled and
 launched on rising clock edges. A cycle is a clk_core cycle unless an hclk
-cycle is named.
+cycle is named. The block is built with ``NUM_FLOWS`` = 48, so flows 0 to 47
+exist.
 
 Ports
 -----
@@ -97,7 +98,7 @@ is delivered as {sync header k, payload k}.
    * - good header, unit not admitted
      - unit consumed and discarded
      - ``CNT_DROP``, ``DROP``
-   * - admitted unit with a parity error in any data word
+   * - unit with a good header and a parity error in any data word
      - unit discarded at its last word
      - ``CNT_PAR``, ``PAR``
    * - good header, next ``in_start`` before N/2 data words
@@ -108,20 +109,24 @@ is delivered as {sync header k, payload k}.
      - not counted
 
 A unit is delivered whole or not at all. A unit that is not admitted counts
-in ``CNT_DROP`` at its header, and also in ``CNT_CUT`` if it is then cut
-short. It never counts in ``CNT_PAR``. An admitted unit counts at most once,
-in ``CNT_CUT`` if it is cut short (even with a parity error) and else in
-``CNT_PAR`` if it has a parity error.
+in ``CNT_DROP`` at its header. Parity is checked on every unit with a good
+header, admitted or not, because a parity error is a fault of the ingress link
+and not of the queue. A unit that is cut short counts in ``CNT_CUT`` (even with
+a parity error), and a unit that reaches its last word with a parity error
+counts in ``CNT_PAR``, so a dropped unit can count in ``CNT_DROP`` and in one
+of the other two.
 
 A unit with a good header is admitted when its flow is enabled, the flow's
 committed and reserved rows plus N/4 stay within 8 rows (32 blocks), and each
 bank alone has room for N/4 rows beyond the rows already reserved and not yet
 written. The decision uses the counts before the header's edge.
 
-``in_ready`` is registered. It is low while the core domain is in reset and
-falls when fewer than two write queue entries would be free. In error-free
+``in_ready`` is registered. It is low while the core domain is in reset, and
+it is high in a cycle only if the write queue holds at most one entry after
+the edge that starts the cycle (three of the four entries free). In error-free
 traffic it stays high, so the demapper can send a word every cycle. It falls
-for a few cycles while the rows of a failed or cut-short unit are released.
+for a few cycles while the rows of a failed or cut-short unit are released,
+and for up to about 20 cycles while the rows of a disabled flow are freed.
 
 Egress
 ------
@@ -179,9 +184,9 @@ not a row is sent:
 Invalid entries, entries naming a flow at or above ``NUM_FLOWS``, disabled
 flows and positions at or above 160 leave the accumulators unchanged. A carry while the flow is empty is not kept.
 
-Once per pass over the flows (4 x ``NUM_FLOWS`` cycles), the increment of
-each active or incoming page is recomputed from that page's rate word and the
-flow's committed rows at the visit:
+Once per pass over the flows (4 x ``NUM_FLOWS`` cycles, 192 at 48 flows), the
+increment of each active or incoming page is recomputed from that page's rate
+word and the flow's committed rows at the visit:
 
 ::
 
@@ -247,7 +252,7 @@ the new client's first positions would carry the old client's rows.
    the enable bit of flow f cleared. Entries of f may stay in the calendar, and
    they carry idles.
 3. Request a switch to that page and wait until ``STATUS.pending`` reads 0.
-4. Wait at least two scheduler passes (8 x ``NUM_FLOWS`` cycles, 512 at 64
+4. Wait at least two scheduler passes (8 x ``NUM_FLOWS`` cycles, 384 at 48
    flows), then read ``FLOW[f]`` until ``ccnt`` and ``rcnt`` are both 0.
 5. On the page that is now inactive, write the new client's rate word with the
    enable bit set and its calendar entries, and request a switch to it.
@@ -264,9 +269,13 @@ aligned transfers (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``) are served.
 
 Registers marked hclk answer with no wait state. Registers marked core go
 through a handshake to the config agent in clk_core, and ``ahb_hreadyout`` is
-low until the agent answers, normally 4 to 7 hclk cycles and at most 16. An
-ERROR is the usual two-cycle response. ``ahb_hrdata`` is 0 except in the last
-cycle of a read data phase.
+low until the agent answers. A core access takes 5 wait states, or 6 when it
+ends in ERROR. Rate words also wait for clk_div4 edges, and an access right
+behind another core access waits for the previous handshake to close, so
+either can take one or two more, and no access outside the reset cases takes
+more than 16. An ERROR decided in hclk (format, map or core reset) is the
+usual two-cycle response with one wait state. ``ahb_hrdata`` is 0 except in
+the last cycle of a read data phase.
 
 ====================== ============ ===== ====== ====== =================================================
 address                name         side  access reset  contents
@@ -289,6 +298,9 @@ address                name         side  access reset  contents
 0x600 + 4f             RATE_A[f]    core  RW     none   f below ``NUM_FLOWS``, [27:0] rate word
 0x700 + 4f             RATE_B[f]    core  RW     none   f below ``NUM_FLOWS``, [27:0] rate word
 ====================== ============ ===== ====== ====== =================================================
+
+At 48 flows ``FLOW``, ``RATE_A`` and ``RATE_B`` hold 48 words each (0x100 to
+0x1BC, 0x600 to 0x6BC and 0x700 to 0x7BC).
 
 Bits not listed read 0 and are ignored on write. The counters saturate at
 0xFFFF, and any write to a counter (RC) clears it. A write to a read-only
@@ -376,17 +388,21 @@ active. Words of a unit that was cut by the reset and arrive at e4 or later
 without a header are discarded.
 
 Let h0 be the first hclk edge at which ``hresetn`` is sampled in a new state.
-On release, the first transfer is taken at h2. A transfer at h0 or h1 is not
-taken, and the bus master must not start one. A core register access taken at
-h2 may see extra wait states while the handshake of an access cut by the
+On release, the first transfer is taken at h2. AMBA requires
+``ahb_hreadyout`` high during reset, and ``hresetn`` passes a synchronizer in
+the block, so the slave still drives the reset outputs at h0 and h1. A
+transfer at h0 or h1 is not taken. It completes with OKAY, read data 0 and no
+effect, so the bus master must not start one. A core register access taken
+at h2 may see extra wait states while the handshake of an access cut by the
 reset closes.
 
 A core register access is served once the hclk domain sees the core domain
-running, two to three hclk cycles after e2. An access still waiting for the
-agent when the core domain enters reset is answered ERROR, and a write
-answered this way may or may not have taken effect. An access waiting for the
-agent when ``hresetn`` is asserted completes in the core domain, and its
-response is lost.
+running, two to three hclk cycles after e2, and is answered ERROR before
+that. An access still waiting for the agent when the core domain enters reset
+is answered ERROR. A write answered this way may have taken effect before the
+reset, but an access answered ERROR is never executed after its response. An
+access waiting for the agent when ``hresetn`` is asserted completes in the
+core domain, and its response is lost.
 
 Where requests meet
 -------------------
@@ -408,7 +424,7 @@ Where requests meet
    * - a pop and a commit of one flow at one edge
      - Both take effect, and ``ccnt`` becomes ``ccnt - 1 + N/4``.
    * - a pop and a flush of one flow at one edge
-     - The pop is served and the flush is not started. The flow is freed at a later visit.
+     - Cannot happen. A flush starts two cycles after the scheduler's visit and checks in both cycles that the flow is disabled, so a pop granted from the old enable has already taken effect.
    * - a commit and a flush of one flow at one edge
      - The flush frees the rows committed before the edge, and the new unit's rows are freed at a later visit.
    * - a header and a pop, commit or release at one edge

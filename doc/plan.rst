@@ -7,7 +7,7 @@ edge, keeps each client flow in its own FIFO in two SRAM banks, and rebuilds
 the 100G FlexE calendar (twenty 5G slots of eight sub-slots, 160 positions)
 for the FlexE shim on its east edge. Each flow leaves at the rate that its own
 fill level asks for. The block is one flat level in ASAP7 at a 1.0 GHz core
-clock, with 14 SRAM macros and about 47,000 cells at 64 flows.
+clock, with 14 SRAM macros and 48 flows.
 
 Data flow
 ---------
@@ -56,7 +56,7 @@ unit           clock                                 function
                                                      admission, commit, pop, release walker, flush,
                                                      enables ``en_a`` and ``en_b``, ``fill_snap``
 ``fsr_buffer`` clk_core registers, clk_div2 macros   two banks of five macros, bank choice, write row
-                                                     register, read capture and phase delay
+                                                     register, read capture
 ``fsr_sched``  clk_div4                              rate RAMs A and B, loop filter, results
 ``fsr_refill`` clk_core                              egress port, calendar RAMs A and B, ``acc``,
                                                      ``inc_a``, ``inc_b``, page state, idle fill,
@@ -70,9 +70,16 @@ unit           clock                                 function
 Kit cells appear only inside wrappers, one module a file: ``fsr_sram_256x64``,
 ``fsr_sram_256x34``, ``fsr_sram_64x28`` (around ``fakeram_256x64``,
 ``fakeram7_256x34`` and ``fakeram7_64x28``), ``fsr_icg`` (around
-``ICGx2_ASAP7_75t_R``) and ``fsr_sync`` (two plain flops, no reset). The flow
-count is the parameter ``NUM_FLOWS``, 64 planned and 48 to 64 accepted, fixed
-after the first synthesis. Flow fields stay 6 bits wide at any count.
+``ICGx2_ASAP7_75t_R``) and ``fsr_sync`` (two plain flops, no reset).
+
+The flow count is the parameter ``NUM_FLOWS``, and it is 48. The rule was to
+set it between 48 and 64 after the first synthesis, at the count that comes
+nearest the planned 47,000 cells. A Yosys generic count of the RTL gave 63,074
+cells at 64 flows and 52,110 at 48, so we took 48. The flow's own synthesis
+counts more cells (66,239 at 48 flows) because it counts ABC's mapping with its
+buffers. The largest unit is the queue control, with 36,274 of those cells
+in its order lists, free-row maps and per-flow counters. Flow fields stay 6
+bits wide.
 
 Memories
 --------
@@ -130,9 +137,10 @@ Queue control
 
 Rows have no fixed address. Each bank has a 256-bit free-row map and a free
 count, and each flow has a circular order list of 8 entries {bank, row[7:0]}
-with ``head``, ``ccnt`` (committed rows), ``rcnt`` (reserved rows not yet
-committed) and ``wu`` (rows written since the last commit). ``unw`` counts the
-reserved rows not yet written over all flows.
+with ``head``, ``ccnt`` (committed rows) and ``used`` (committed and reserved
+rows). ``rcnt`` is ``used - ccnt``. ``wu`` counts the rows of the unit in the
+write stage that are already written, and ``unw`` the reserved rows not yet
+written over all flows.
 
 - Admission of ``n = N/4`` rows for flow f requires the flow enabled,
   ``ccnt + rcnt + n <= 8``, and ``free0 >= unw + n`` and ``free1 >= unw + n``.
@@ -145,15 +153,24 @@ reserved rows not yet written over all flows.
   address is qctl's registered ``next_free0`` or ``next_free1``.
 - The last row of a unit with ``ok`` set commits the unit at its macro write
   (``ccnt += unit_rows``, ``rcnt -= unit_rows``, ``wu := 0``).
-- A last row without ``ok``, or a discard marker, is not written. The release
-  walker frees the ``wu`` rows already written, one per clk_core cycle, and the
-  write stage waits until it is done.
+- A last row without ``ok``, or a discard marker, is not written. The walker
+  frees the ``wu`` rows already written, one per clk_core cycle. It takes them
+  from a small register of the rows that the unit in the write stage has
+  written (at most three), not from the order list. The write stage waits until
+  it is done.
 - A pop (edge t0+4 of the refill) advances ``head``, decrements ``ccnt`` and
   returns the row to its free map at that edge. The row is read at the next
   clk_div2 edge, and no write can take it before then because the write of
   that edge goes to the other bank.
 - A flush frees every committed row of a flow that the scheduler finds
-  disabled on the active page, through the walker.
+  disabled on the active page, through the walker. It starts two cycles after
+  the scheduler's result and checks the enable in both cycles, so a pop
+  granted from the old enable has already taken effect.
+- qctl has one order-list read port. The refill's head lookup takes it in
+  cycles with ``look_valid`` (between t0+2 and t0+3), and a flush step reads
+  the list only in a cycle without a lookup. With requests every second cycle
+  a flush of 8 rows takes about 17 cycles. The write queue is not served while
+  the walker runs.
 
 Refill pipeline and latency budget
 ----------------------------------
@@ -169,17 +186,15 @@ clk_core edge       stage
 t0                  ``eg_req_valid`` and ``eg_req_pos`` in edge registers
 t0+1                calendar RAM of the active page takes word pos[7:2]
 t0+2                entry pos[1:0] registered (valid, flow f)
-t0+3                ``acc[f]``, increment and enable of the active page, qctl
-                    head entry and non-empty flag registered
-t0+4                carry and grant, ``acc[f]`` written back, pop, read request
-                    registered (bank, row)
+t0+3                {carry, ``acc[f]`` + increment of the active page}, enable,
+                    qctl head entry and non-empty flag registered
+t0+4                grant, ``acc[f]`` written back, pop, read request registered
+                    (bank, row)
 t0+5 or t0+6        next clk_div2 edge, macro takes the address (t0+6 when t0
                     is itself a clk_div2 edge)
 t0+7 or t0+8        read data captured in clk_core, two cycles after the macro
-                    edge
-t0+8                a read captured at t0+7 is delayed one cycle, so every row
-                    is presented at t0+8
-t0+9                flow and parity check
+                    edge, and held until the next capture
+t0+9                capture sampled, flow and parity check registered
 t0+10               idle fill
 t0+11               ``eg_valid``, ``eg_first``, blocks 0 and 1 launched
 t0+12               blocks 2 and 3 launched
@@ -187,6 +202,9 @@ t0+12               blocks 2 and 3 launched
 
 The per-flow state is read at t0+3 and written at t0+4. A request two cycles
 later reads it at t0+5, so back-to-back positions of one flow need no bypass.
+The capture of the next read comes at t0+9 at the earliest, so the refill can
+sample the capture after t0+8 at either phase, and no delay register is
+needed for reads of the earlier phase.
 Requests at least two cycles apart always map to different clk_div2 edges, so
 one bank read per clk_div2 cycle is enough.
 
@@ -204,13 +222,16 @@ position on average while it has rows.
 The refill holds two increment sets, ``inc_a`` and ``inc_b``, and qctl two
 enable sets, ``en_a`` and ``en_b``. The scheduler writes each set from its own
 rate page while that page is active or incoming. A switch waits for
-``sched_ready``, which is set after ``NUM_FLOWS + 2`` visits with the incoming
-page readable, so the new page's increments are in place at the first
-position of the new round.
+``sched_ready``. The scheduler copies the page state at each clk_div4 edge,
+and ``sched_ready`` rises ``NUM_FLOWS + 2`` clk_div4 edges after the first
+copy that shows the request. At 48 flows that is 201 to 204 clk_core cycles
+after the request is accepted, and the refill sees it one cycle later. By then
+the result of the last flow's visit is written, so the new page's increments
+are in place at the first position of the new round.
 
-A pass over 64 flows takes 256 clk_core cycles, less than one round of 160
-positions at the full request rate (320 cycles). Every flow is therefore
-updated at least four times in each four-round refill window.
+A pass over 48 flows takes 48 clk_div4 cycles, or 192 clk_core cycles, less
+than one round of 160 positions at the full request rate (320 cycles). Every
+flow is therefore updated at least six times in each four-round refill window.
 
 Bandwidth budget
 ----------------
@@ -230,14 +251,15 @@ total, worst case                                1.89 accesses    of 2
 In blocks, the ingress carries 16/9 = 1.78, 12/7 = 1.71 or 8/5 = 1.60 blocks
 per cycle with units back to back, and the egress at most 2. All three counts
 are above the 100G line rate of 1.5625 blocks per clk_core cycle (100 Gb/s in
-64-bit payloads at 1 GHz). Within a unit a row completes every second cycle
-and the queue drains one row per clk_div2 cycle, so the four-entry queue holds
-at most two rows in error-free traffic. ``in_ready`` falls while fewer than two
-entries are free, which covers the word already in flight behind the
-registered ready. It falls in practice only while the release walker runs.
+64-bit payloads at 1 GHz). Rows complete at most every second cycle and the
+queue drains one row per clk_div2 cycle, so in error-free traffic the
+four-entry queue holds at most one row after any edge. ``in_ready`` is
+registered and is set only after an edge at which the queue holds at most one
+entry (three free), because two words can be in flight behind it. It falls in
+practice only while the walker runs, for a failed unit's release or a flush.
 
-The buffer holds 2 x 256 = 512 rows, which is 8 rows (32 blocks) for each of
-64 flows.
+The buffer holds 2 x 256 = 512 rows. 48 flows of 8 rows (32 blocks) each use
+at most 48 x 8 = 384 of them.
 
 Clocking
 --------
@@ -286,13 +308,32 @@ Clock buffers are LVT and flops RVT, because an RVT tree is estimated at about
 365 ps, over the clk_core target. If each tree met its own insertion target
 exactly, the 70 ps between 350 and 420 ps would use all but 10 ps of the
 80 ps crossing budget, and the crossing groups are large (ten bank macros,
-2,048 increment flops, the read capture). We therefore balance the divided
+1,536 increment flops, the read capture). We therefore balance the divided
 sinks at the crossing registers to the clk_core arrival there, within about
-40 ps, and treat 420 ps as a ceiling only. The gates sit near the clk_core
-root so that the gate delay takes the place of one buffer stage. The tree
-builder clocks macros about 150 ps early, so macro clock pins are taken off its
-macro tree and hung on the register tree after it is built. The remaining
-40 ps covers the shift of the gate delay between the SS and FF corners.
+40 ps, and treat 420 ps as a ceiling only. The remaining 40 ps covers the
+shift of the gate delay between the SS and FF corners.
+
+The clock tree is built as follows:
+
+- The tree builder puts every macro and clock gate on one macro tree, which
+  clocks them well ahead of the registers. The clock pins of the 14 macros and
+  the two divider gates are therefore taken off before the tree is built.
+- The clk_div4 gate is moved to the middle of its sinks, and the clk_div2 gate
+  into the bank channel at the height of the middle macro pair.
+- The register trees of clk_core, clk_div4 and hclk are built with LVT buffers.
+  Each calendar and rate macro is then hung back on through a buffer of its
+  own beside its clock pin, fed from the net that feeds the nearest register
+  leaf buffer of its clock.
+- clk_div2 clocks only the ten bank macros and is built by hand as a spine in
+  the bank channel. A buffer at the middle of the channel drives one buffer
+  per macro row, and each of those drives the two macros that face each other
+  across the channel.
+- Each gate is tapped on the clk_core tree net whose arrival lets its sinks
+  meet the mean clk_core register arrival.
+- Each session loads one corner. With both loaded, a divided clock takes the
+  slow corner's latency up to its gate at the fast corner too, which asks for
+  hold repair that the fast corner alone does not need. The tree and setup
+  repair run at SS, and hold at FF is repaired in a session of its own.
 
 Port registers sit at their edges and must stay within the port skew bound of
 the mean clk_core or hclk arrival, since the port budgets count from that
@@ -303,7 +344,9 @@ Cross-ratio paths
 
 Every path between clk_core and a divided clock is timed in one clk_core
 period unless an enable stands behind a multicycle exception. Each exception
-below has a testbench assertion that the source holds over the window.
+below has an assertion that the source holds over the window, in the section
+``MULTICYCLE CHECKS`` of the unit that owns it, and the integration notes
+list them.
 
 ================================ ================================ ============================================= ========== ==========
 from                             to                               enable                                        setup      hold
@@ -362,7 +405,9 @@ Floorplan
 ---------
 
 The outline is a rectangle twice as tall as wide, sized for 52% starting
-utilization of cells and macros over the core.
+utilization of cells and macros over the core. The floorplan script measures
+the cell area of the synthesized netlist after ABC's buffers are removed and
+the scan flops swapped in, and derives the core from it.
 
 ============================= =========================================== ==============
 item                          derivation                                  size
@@ -371,27 +416,20 @@ data macros                   8 x 16.72 x 42.00 um                        5,618 
 sideband macros               2 x 8.93 x 42.00 um                         750 um2
 calendar and rate macros      4 x 14.63 x 6.00 um                         351 um2
 macros                                                                    6,719 um2
-standard cells (estimate)     about 47,000 cells at 0.128 um2             about 6,000 um2
-core area                     (6,000 + 6,719) / 0.52                      24,460 um2
-core                          W x 2W = 24,460                             111 x 222 um
-bank column                   5 x 42 um                                   210 um tall
-bank pair                     2 x 16.72 + 20 um channel                   53.4 um wide
-side strips                   (111 - 53.4) / 2                            28.8 um each
+standard cells                48 flows, synthesized                       7,824 um2
+core area                     (7,824 + 6,719) / 0.52                      27,967 um2
+core                          W x 2W, W on two sites, 2W on row pairs     118.26 x 236.52 um
+bank column                   5 x 42 um + 4 x 0.96 um                     213.84 um tall
+bank pair                     2 x 16.72 + 20 um channel                   53.44 um wide
+side strips                   (118.26 - 53.44) / 2, east at least 32 um   32.41 um each
 ============================= =========================================== ==============
 
-The outline keeps the 2:1 ratio, and the core margin is taken from the core
-height. A core shorter than 215 um (210 um column and its halos) needs each
-bank split into two sub-columns. That happens below about 5,300 um2 of cells
-(215 x 107.5 x 0.52 - 6,719), which a count of 48 flows could reach. Each
-further 1,000 um2 of cells adds 1,923 um2 of core, or about 4.3 um of width
-and 8.7 um of height.
-
-The queue control and the second increment set add state that the cell
-estimate above does not hold: order lists of 64 x 8 x 9 bits in place of
-64 x 8 bank bits, two 256-bit free maps and 1,024 more increment bits. That is
-about 5,600 flops, roughly 1,600 um2 of DFFHQNx1 before their multiplexers.
-If the first synthesis confirms it, the core grows to about 117 x 235 um at
-the same utilization, or ``NUM_FLOWS`` comes down.
+The planned estimate was about 6,000 um2 of cells and a core of 111 x 222 um.
+The queue control state (order lists of 48 x 8 x 9 bits, two 256-bit free maps
+and their counters) and the second increment set made the cells grow to
+7,824 um2, so the core grew to 118.26 x 236.52 um at the same utilization. The
+die adds a 2.16 um margin on each side for the pins. The column stands on the
+bottom edge of the core and fits its height, so the banks need no split.
 
 Placement follows the data flow:
 
@@ -399,26 +437,34 @@ Placement follows the data flow:
   as delivered with its pin edge facing west, and bank 0 is mirrored so that
   its pin edge faces east. Lane j of both banks then has its pins at the same
   heights across the 20 um channel.
-- The channel holds the write row register, the read capture, the odd-phase
-  delay register and the bank request registers, about 910 flops and 580
-  two-input multiplexers (about 340 um2, 8% of the channel). A data macro has
-  139 signal pins on its 42 um edge, one every 0.29 um, about one per cell
-  row. At a read pin height the cells need about 3 um of row (capture and
-  delay flops and their multiplexers), and a write row flop drives ``wd_in``
-  of both banks from between them. The 16 um of rows between the 2 um halos
-  therefore run at about 20% at the pins, which leaves room for hold buffers,
-  clock taps and the vertical address and control lines of both banks.
-- The write path (unpack, wgear) lies in the west strip and the refill, qctl
-  and egress registers in the east strip. qctl sits east because its lookup
-  and pop close inside the refill pipeline, while the write side reaches it
-  only through registered admission and commit signals.
+- The macros of a column are stacked 0.96 um (20 M4 pitches) apart. Placed
+  flush, the lowest pin of the upper macro sits against the obstruction of the
+  lower one, and the router leaves an M4 spacing fault there that it cannot
+  clear.
+- The channel holds the write row register, the read capture and the bank
+  request registers, about 600 flops. A data macro has 139 signal pins on its
+  42 um edge, one every 0.29 um, about one per cell row. At a read pin height
+  the cells need a capture flop and its multiplexers, and a write row flop
+  drives ``wd_in`` of both banks from between them. The 17.84 um of rows
+  between the halos therefore run at low density at the pins, which leaves
+  room for hold buffers, the clk_div2 spine and the vertical address and
+  control lines of both banks.
+- The write path (unpack, wgear) lies along the west edge and the refill and
+  egress registers in the east strip. qctl was planned east, because its
+  lookup and pop close inside the refill pipeline while the write side reaches
+  it only through registered signals. At about half of the cell area it does
+  not fit there, and the placer spreads it over the west strip, the channel
+  and the south end of the east strip.
 - Buses cross the macros on M5 to M7. Each lane crosses at the height of its
   own macro, so 64 bits use about 500 free M6 tracks over a 42 um macro.
-- The calendar RAMs sit near the east edge at mid-height, next to the egress
-  request registers.
-- The rate RAMs and the scheduler sit at the north end of the east strip,
-  below the AHB unit, near the increment sets they write.
-- Macro halos are 2 um, which keeps the first rows clear for pin access.
+- The east strip is at least 32 um wide, because the refill and the calendar
+  RAMs share it and the rows between bank 1 and the calendar RAMs must stay at
+  least 14 um long to get a tap cell. Shorter rows beside a macro are removed.
+- The calendar RAMs stand flush with the east edge at mid-height, 0.96 um
+  apart, with their pins facing the refill.
+- The rate RAMs stand in the north-east corner, flush with the top and east
+  edges, beside the scheduler and the AHB unit.
+- Macro halos are 1.08 um, which keeps the first rows clear for pin access.
   The channel stays at low density so there is room for hold buffers on every
   macro input (at most 75 inputs per data macro, about 0.07 um2 each).
 - The macro placement, pin order, halos and channel are scripts that find
@@ -442,15 +488,20 @@ south ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,         19  
 The ingress has 1000 - 650 - 30 = 320 ps from pin to the first flop across
 139 bits, and ``in_ready`` the same from its flop to the pin. The egress has
 620 ps and the AHB 2.6 ns. Every input therefore enters a register at its
-edge, and ``in_ready`` and every ``eg_*`` output leave from one. The 222 um
-side edges hold about 4,600 M4 tracks each, so pin spacing is not a limit.
+edge, and ``in_ready`` and every ``eg_*`` output leave from one.
+
+The floorplan script spreads each edge's pins evenly along the core span in
+port order, on M4 on the west and east edges and on M5 on the north and south
+edges. ``clk_core`` sits in the middle of the west edge and ``hclk`` in the
+middle of the north edge. The 236.52 um side edges hold about 4,900 M4 tracks
+each, so pin spacing is not a limit.
 
 Power grid
 ----------
 
-M1 and M2 rails follow the cell rows, and straps on M5 and M6 run over the
-macros' M4 supply pins. The block supply pins are the M6 straps. Signals stay
-on M1 to M7.
+M1 and M2 rails follow the cell rows, and straps on M5 and M6 at a 5.4 um
+pitch run over the macros' M4 supply pins. The M5 straps pick up the macro
+rails, and the block supply pins are the M6 straps. Signals stay on M1 to M7.
 
 The static IR drop limit is 3% per rail, 21 mV at the 0.7 V typical supply,
 with the macro power estimates below and the cell power of the sustained
@@ -474,26 +525,80 @@ drop of the chip grid up to those pins adds to it.
 Measured
 --------
 
-These figures come from the flow and the testbench and are filled in as the
-runs complete. None has been run yet.
+The figures below come from the build of commit 1eb3984: its synthesis,
+floorplan and placement (``build/pd/place.odb``), and the clock tree of commit
+ecd502d built on that placement. Timing there uses wire estimates from the
+placement, not extracted parasitics, so it is not a sign-off result. The
+remaining figures have not been measured yet.
 
-================================== ======================= ==========
-figure                             target or estimate      measured
-================================== ======================= ==========
-``NUM_FLOWS``                      64 (48 to 64)
-standard cells                     about 47,000
-standard-cell area                 about 6,000 um2
-core outline                       111 x 222 um
-starting utilization               52%
-SLVT share of cells                at most 25%
-setup slack, func, SS              at least 0
-hold slack, func, FF               at least 0
-clk_core insertion                 350 ps
-divided clock insertion            420 ps ceiling
-clk_core to divided skew at        80 ps (40 planned)
-crossing flops, SS and FF
-static IR drop                     3%
-power, sustained workload
-``data_blocks_per_cycle``          at least 1.5625
-``latency_cycles``                 11
-================================== ======================= ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 28
+
+   * - figure
+     - target or estimate
+     - measured
+     - report
+   * - ``NUM_FLOWS``
+     - 48 to 64
+     - 48
+     - ``rtl/fsr.sv``
+   * - standard cells
+     - about 47,000
+     - 66,239 after synthesis, 58,474 after placement
+     - ``build/pd/reports/synth_units.txt``, ``build/pd/logs/place.log``
+   * - standard-cell area
+     - about 6,000 um2
+     - 7,824 um2 at the floorplan
+     - ``build/pd/logs/floorplan.log``
+   * - core outline
+     - 111 x 222 um
+     - 118.26 x 236.52 um
+     - ``build/pd/logs/floorplan.log``
+   * - utilization
+     - 52% at the start
+     - 52.0% at the start (14,544 of 27,971 um2), 55% after placement
+     - ``build/pd/logs/floorplan.log``, ``build/pd/logs/place.log``
+   * - SLVT share of cells
+     - at most 25%
+     - 1.1% (629 of 58,474) after placement
+     - ``build/pd/reports/place_slack.txt``
+   * - setup slack, func, SS
+     - at least 0
+     - clk_core -0.5 ps after placement. No failing endpoint after the clock
+       tree and its repair.
+     - ``build/pd/reports/place_slack.txt``, ``build/pd/reports/cts_slack_SS.txt``
+   * - hold slack, func, FF
+     - at least 0
+     - No failing endpoint after the fast-corner hold repair (clk_div2 -18.5 ps
+       before it).
+     - ``build/pd/reports/cts_hold_FF.txt``, ``build/pd/reports/cts_hold_before_FF.txt``
+   * - clk_core insertion, SS
+     - 350 ps
+     - 220 to 289 ps after the tree, before repair
+     - ``build/pd/reports/cts_latency.rpt``
+   * - divided clock insertion, SS
+     - 420 ps ceiling
+     - clk_div2 326 to 413 ps, clk_div4 378 to 459 ps (above the ceiling at
+       the rate RAM clock pins)
+     - ``build/pd/reports/cts_latency.rpt``
+   * - clk_core to divided skew at crossing flops, SS and FF
+     - 80 ps (40 planned)
+     - not yet measured
+     -
+   * - static IR drop
+     - 3%
+     - not yet measured
+     -
+   * - power, sustained workload
+     -
+     - not yet measured
+     -
+   * - ``data_blocks_per_cycle``
+     - at least 1.5625
+     - not yet measured at 48 flows
+     -
+   * - ``latency_cycles``
+     - 11
+     - not yet measured at 48 flows
+     -
