@@ -45,12 +45,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "hresetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives the reset of every register directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb/req$*", "u_ahb/ack$*", "u_clkgen/core_run$*", "u_ahb/events[*"]
 reason = "AHB request and acknowledge levels, the core run flag and the sticky event bits"
@@ -65,3 +59,13 @@ reason = "command and result words are held stable while their handshake level i
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the AHB slave takes every transfer alone and grants every access, so burst type and protection carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are served alike, and no writable register has bits above 27"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "every register is at most 28 bits wide but ID, whose bits 28, 29 and 31 are 0"
