@@ -59,3 +59,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# RESET SYNCHRONIZERS
+# In shift every scan flop takes its scan input, and test_mode bypasses both reset
+# synchronizers, so the reset pins' short paths into the synchronizers' first stages
+# are never captured. scripts/scan_shift.py shows the chains shifting through them.
+set_false_path -hold -from [get_ports {rst_core_n hresetn}] \
+  -to [get_cells {u_clkgen/u_reset_sync/first_stage* u_ahb/u_hreset_sync/first_stage*}]
