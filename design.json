@@ -29,7 +29,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=switch +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ahb_reset +seed=5",
+      "+test=ingress_errors +seed=6",
+      "+test=ahb_errors +seed=7",
+      "+test=reassign +seed=8",
+      "+test=bank_pressure +seed=9",
+      "+test=commit_order +seed=10",
+      "+test=mixrates +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fsr_model.sv",
