@@ -40,7 +40,10 @@ scan shift        PASS    all 8 chains of the final netlist, 10,604 scan cells,
                           3,060 shift cycles
 gatesim           FAIL    10 of the 11 runs pass on the synthesized and on the
                           final netlist from three random starts and from all
-                          ones; test=ahb_reset fails there as it does on the RTL
+                          ones; test=ahb_reset fails there as it does on the RTL.
+                          With the bench of db23795 all 11 pass on both (22 of
+                          22 items)
+coverage          PASS    bench of db23795: 98.9% of lines, 98.4% of branches
 ================= ======= ==========================================================
 
 The hold miss at the egress request registers stayed although ecd502d gave
@@ -60,4 +63,6 @@ Both netlists pass the same bench runs as the RTL from random starts, so the
 bench's traffic shows no difference, and the suspects are registers without a
 reset whose random start values the netlist no longer holds.
 
-Not run in f1: coverage, mutants on this RTL, and the project group.
+Not run in f1: the project group (goals, record, faults). Mutants ran on the
+RTL with the bench of db23795: 25 of 30 caught in the full draw, against a bar
+of 26, and the control draw passed.

@@ -43,6 +43,8 @@ LVS around them).
 | signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | f1 | met |
 | static IR drop | 3% per rail | 1.40% | f1 (estimate) | met |
 | DRC, LVS | no marker | pass | f1 | met |
+| coverage of the RTL | 90% of lines and branches | 98.9% lines, 98.4% branches | bench of db23795 | met |
+| bench on netlists | every run on synthesized and final netlists | 11 of 11 on both, from random starts and all ones | f1 netlists, bench of db23795 | met |
 | cells | about 47,000 | 66,239 synthesized at 48 flows, 60,917 placed | p6, f1 | over, see below |
 
 Cells by unit at the first synthesis of the full design (flow count, ABC
@@ -62,7 +64,6 @@ of its accepted range (48).
   netlists passes and both netlists pass the same bench runs as the RTL. The
   cause is being traced.
 - Mutants: 25 of 30 in the full draw are caught against a bar of 26.
-- Coverage has not been run.
 - `make signoff` has not yet run end to end from a clean checkout; run f1 ran
   the sign-off groups one by one on one build.
 
@@ -74,7 +75,7 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
 its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`. It runs `signoff run signoff/fsr.toml --only
-lock,design,bench,mutants`, the flow through placement (`make place`),
+lock,design,bench,mutants,coverage`, the flow through placement (`make place`),
 `signoff run --early` on the placed database, and the floorplan and scan
 check (scripts/check_floorplan.tcl).
 
