@@ -65,4 +65,6 @@ reset whose random start values the netlist no longer holds.
 
 Not run in f1: the project group (goals, record, faults). Mutants ran on the
 RTL with the bench of db23795: 25 of 30 caught in the full draw, against a bar
-of 26, and the control draw passed.
+of 26, and the control draw passed. A bank-pressure case of 300 units that fail
+after three written rows caught the discard-slot mutant, and the full draw
+reached 26 of 30.

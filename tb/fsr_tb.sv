@@ -1846,9 +1846,17 @@ module fsr_tb;
     foreach (flows_used[i]) rate_build[0][flows_used[i]] = RATE_WORD_GO;
     write_page(0);
 
-    // every flow filled to eight rows before the page is active
     request_switch(0);
     wait_sched_ready();
+
+    // Many units fail after three rows are written, so a row that a release misses would soon
+    // leave too few free rows for the fill below
+    for (int i = 0; i < 300; i++) push_unit(flows_used[i % num_flows], 16, ERR_PAR_LAST);
+    while (in_queue.size() > 0) core_wait(1);
+    core_wait(200);
+    check_counters();
+
+    // every flow filled to eight rows before the page is active
     ready_watch = 1;
     foreach (flows_used[i]) begin
       push_unit(flows_used[i], 16);

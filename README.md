@@ -63,7 +63,16 @@ of its accepted range (48).
   the RTL in its random runs, while equivalence of the synthesized and final
   netlists passes and both netlists pass the same bench runs as the RTL. The
   cause is being traced.
-- Mutants: 25 of 30 in the full draw are caught against a bar of 26.
+- Mutants: 26 of 30 in the full draw are caught (bar 26) and the control draw
+  passes. Four survive: an increment bit stuck at 0 (seen only after some
+  3,855 saturated visits of one flow), a free-map bit on pop (its row index is
+  never filled by the tests), and two believed invisible at the ports (a flush
+  head update indexed by another flow, res_va stuck at 1). Each still wants a
+  directed test or a proof.
+- The RTL's multicycle assertions fire on an RTL simulation started from a
+  random or all-ones state before the reset synchronizer has acted, because
+  they are disabled only by the synchronized reset; sign-off's runs are not
+  affected.
 - `make signoff` has not yet run end to end from a clean checkout; run f1 ran
   the sign-off groups one by one on one build.
 
