@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place cts route final early check-floorplan picture clock-report scan-shift four-state signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -66,8 +66,12 @@ route: $(OUT)/route.stamp
 $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
 
+eco: $(OUT)/eco.stamp
+$(OUT)/eco.stamp: $(OUT)/route.stamp FORCE
+	$(call stage,$(OPENROAD) flow/eco.tcl,$< flow/eco.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)
+
 final: $(OUT)/views_FF.stamp
-$(OUT)/final.stamp: $(OUT)/route.stamp FORCE
+$(OUT)/final.stamp: $(OUT)/eco.stamp FORCE
 	$(call stage,$(OPENROAD) flow/final.tcl,$< flow/final.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/final.gds)
 
 $(OUT)/views_SS.stamp: $(OUT)/final.stamp FORCE
@@ -94,9 +98,10 @@ four-state:
 	python3 scripts/four_state.py
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: final
 	status=0; \
-	signoff run signoff/fsr.toml --out build/signoff/fsr || status=1; \
+	signoff run signoff/fsr.toml $(SIGNOFF_ARGS) --out build/signoff/fsr || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \

@@ -6,7 +6,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_libraries SS
-read_verilog build/pd/synth.v
+set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
+read_verilog $build_dir/synth.v
 link_design fsr
 
 # ABC's buffers go, so that placement and repair size the nets from the real loads.
@@ -214,4 +215,4 @@ spread_pins $host north $margin $core_right
 set test [concat rst_core_n test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
 spread_pins $test south $margin $core_right
 
-write_db build/pd/floorplan.odb
+write_db $build_dir/floorplan.odb

@@ -1,7 +1,8 @@
 source flow/platform.tcl
 set_thread_count 8
 
-read_db build/pd/floorplan.odb
+set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
+read_db $build_dir/floorplan.odb
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -29,7 +30,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # The flow stops here if a supply pin is left off the grid.
-check_power_grid -net VDD -error_file build/pd/reports/pdn_vdd.rpt
-check_power_grid -net VSS -error_file build/pd/reports/pdn_vss.rpt
+check_power_grid -net VDD -error_file $build_dir/reports/pdn_vdd.rpt
+check_power_grid -net VSS -error_file $build_dir/reports/pdn_vss.rpt
 
-write_db build/pd/pdn.odb
+write_db $build_dir/pdn.odb

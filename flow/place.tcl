@@ -1,7 +1,8 @@
 source flow/platform.tcl
 set_thread_count 8
 
-read_db build/pd/pdn.odb
+set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
+read_db $build_dir/pdn.odb
 read_libraries SS
 read_sdc constraints/func.sdc
 
@@ -40,7 +41,7 @@ check_power_grid -net VSS
 
 # REPORTS
 estimate_parasitics -placement
-set report build/pd/reports/place_timing.rpt
+set report $build_dir/reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
@@ -55,7 +56,7 @@ proc clock_slack {clock} {
   return [format "%-9s WNS %8.1f ps  TNS %10.1f ps" $clock [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
 
-set handle [open build/pd/reports/place_slack.txt w]
+set handle [open $build_dir/reports/place_slack.txt w]
 foreach clock {clk_core clk_div2 clk_div4 hclk} {
   puts $handle [clock_slack $clock]
 }
@@ -75,6 +76,6 @@ dict for {flavor count} $flavors {
   puts $handle [format "%-3s %6d cells %5.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]
 }
 close $handle
-puts [exec cat build/pd/reports/place_slack.txt]
+puts [exec cat $build_dir/reports/place_slack.txt]
 
-write_db build/pd/place.odb
+write_db $build_dir/place.odb

@@ -72,8 +72,10 @@ global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
 
+# Run f1 lost 14 ps of setup between these estimates and the extracted wires, so setup
+# is repaired here with a margin of 15 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

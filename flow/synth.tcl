@@ -2,7 +2,7 @@ yosys -import
 package require json
 source flow/platform.tcl
 
-set out_dir build/pd
+set out_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
 file mkdir $out_dir/reports
 
 # SOURCES
@@ -22,7 +22,9 @@ hierarchy -check -top $top
 # GENERIC SYNTHESIS
 # Every unit keeps its module, so that cells can be counted by unit and the
 # placed instances carry the unit in their names.
-synth -top $top -run :fine
+# State machines keep their encoding and register names (no fsm recoding), so
+# that the final netlist's registers pair with the RTL's one by one.
+synth -nofsm -top $top -run :fine
 opt -full
 synth -top $top -run fine:check
 

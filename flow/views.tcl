@@ -23,3 +23,27 @@ read_sdc $view_sdc
 
 # TIMING VIEW
 write_timing_model -library_name fsr_$corner -cell_name fsr $build_dir/fsr_$corner.lib
+
+# SLACK OF THE CORNER
+# The functional SDC itself, driving cell included, with the routed wires: worst and
+# total negative slack by clock.
+read_sdc constraints/func.sdc
+file mkdir $build_dir/reports
+set handle [open $build_dir/reports/slack_$corner.txt w]
+foreach side {max min} {
+  foreach clock {clk_core clk_div2 clk_div4 hclk} {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay $side -path_group $clock \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+      set worst [expr {min($worst, [$path slack])}]
+      set total [expr {$total + [$path slack]}]
+      incr count
+    }
+    puts $handle [format "%-9s %-5s WNS %8.1f ps  TNS %10.1f ps  %5d endpoints" $clock \
+      [dict get {max setup min hold} $side] [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $count]
+  }
+}
+close $handle
+puts [exec cat $build_dir/reports/slack_$corner.txt]

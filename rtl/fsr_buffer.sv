@@ -52,6 +52,9 @@ module fsr_buffer (
   logic [2:0]   write_rows;
   logic         write_last;
   logic         write_ok;
+  logic [255:0] write_word;
+  logic [15:0]  write_par;
+  logic [7:0]   write_sync;
   logic [289:0] write_data;
   logic         entry_write;
   logic         entry_release;
@@ -79,9 +82,15 @@ module fsr_buffer (
       write_rows <= wq_rows;
       write_last <= wq_last;
       write_ok <= wq_ok;
-      write_data <= wq_data;
+      write_word <= wq_data[255:0];
+      write_sync <= wq_data[263:256];
+      write_par <= wq_data[283:268];
     end
   end
+
+  // The side word's flow is the stage's own and its lane-valid bits are constant, so
+  // neither is held in a second register.
+  assign write_data = {write_flow, write_par, 4'b1111, write_sync, write_word};
 
   // BANK CHOICE
   // The read of the coming clk_div2 edge takes its bank first, and the write takes the other.

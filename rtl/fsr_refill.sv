@@ -454,44 +454,40 @@ module fsr_refill #(
   end
 
   // EGRESS OUTPUT REGISTERS
-  logic second_half;
-
+  // eg_first also marks that the second half of the block follows in the next cycle.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       eg_valid <= 1'b0;
       eg_first <= 1'b0;
       eg_data <= '0;
-      second_half <= 1'b0;
     end else if (s10_valid) begin
       eg_valid <= 1'b1;
       eg_first <= 1'b1;
       eg_data <= {s10_block[1], s10_block[0]};
-      second_half <= 1'b1;
-    end else if (second_half) begin
+    end else if (eg_first) begin
       eg_valid <= 1'b1;
       eg_first <= 1'b0;
       eg_data <= {s10_block[3], s10_block[2]};
-      second_half <= 1'b0;
     end else begin
       eg_valid <= 1'b0;
       eg_first <= 1'b0;
       eg_data <= '0;
-      second_half <= 1'b0;
     end
   end
 
   // EVENT PULSES
+  // A row read error is the stage 9 error flag itself.
+  assign ev_rderr = s9_error;
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
       ev_switch <= 1'b0;
       ev_pos <= 1'b0;
       ev_ovr <= 1'b0;
-      ev_rderr <= 1'b0;
     end else begin
       ev_switch <= switch_now;
       ev_pos <= accept & ~pos_ok;
       ev_ovr <= overrun;
-      ev_rderr <= delay_grant[8] & row_error;
     end
   end
 

@@ -96,7 +96,10 @@ module fsr_unpack #(
   // UNIT FRAMING
   logic       unit_open;
   logic [2:0] unit_index;  // data word within the unit
-  logic [2:0] unit_end;    // index of the last data word
+  logic [1:0] unit_end_row; // row of the last data word
+  logic [2:0] unit_end;    // index of the last data word, always the second word of a row
+
+  assign unit_end = {unit_end_row, 1'b1};
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -111,7 +114,7 @@ module fsr_unpack #(
   always_ff @(posedge clk_core) begin
     if (take && edge_start) begin
       unit_index <= 3'd0;
-      unit_end <= 3'({count_rows, 1'b0} - 4'd1);
+      unit_end_row <= 2'(count_rows - 3'd1);
     end else if (take && unit_open) begin
       unit_index <= unit_index + 3'd1;
     end

@@ -96,13 +96,11 @@ module fsr_wgear (
   logic         push_row;
   logic         push_discard;
   logic         push;
-  logic [33:0]  side;
   logic         entry_ok;
 
   assign push_row = word_valid & half & admitted;
   assign push_discard = unit_cut & admitted;
   assign push = push_row | push_discard;
-  assign side = {unit_flow, word_parity, half_parity, 4'b1111, unit_sync[7:0]};
   assign entry_ok = !(unit_bad | word_bad);
 
   // WRITE QUEUE
@@ -111,7 +109,9 @@ module fsr_wgear (
   logic [2:0]         q_rows [DEPTH];
   logic               q_last [DEPTH];
   logic               q_ok [DEPTH];
-  logic [289:0]       q_data [DEPTH];
+  logic [255:0]       q_word [DEPTH];   // second and first word of the row
+  logic [15:0]        q_par [DEPTH];    // parity of the second and the first word
+  logic [7:0]         q_sync [DEPTH];
   logic [1:0]         write_ptr;
   logic [1:0]         read_ptr;
   logic [2:0]         count;
@@ -124,7 +124,9 @@ module fsr_wgear (
       q_rows[write_ptr] <= unit_rows;
       q_last[write_ptr] <= word_last;
       q_ok[write_ptr] <= entry_ok;
-      q_data[write_ptr] <= {side, word_data, half_data};
+      q_word[write_ptr] <= {word_data, half_data};
+      q_par[write_ptr] <= {word_parity, half_parity};
+      q_sync[write_ptr] <= unit_sync[7:0];
     end
   end
 
@@ -149,7 +151,9 @@ module fsr_wgear (
   assign wq_rows = q_rows[read_ptr];
   assign wq_last = q_last[read_ptr];
   assign wq_ok = q_ok[read_ptr];
-  assign wq_data = q_data[read_ptr];
+  // The side word is {flow, parity of both words, lane-valid 4'b1111, sync}. The flow is
+  // the entry's own and the lane-valid bits are constant, so neither is stored twice.
+  assign wq_data = {q_flow[read_ptr], q_par[read_ptr], 4'b1111, q_sync[read_ptr], q_word[read_ptr]};
 
   // EVENTS
   always_ff @(posedge clk_core) begin
