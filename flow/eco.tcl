@@ -20,12 +20,9 @@ set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 file mkdir $build_dir/reports
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco_start.spef
+# flow/eco_spef.tcl extracted the routed wires in a session of its own.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_start.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 
 # The SDC follows the parasitics, since the port budgets take their reference register
@@ -92,6 +89,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Slack as the repair left it: extracted wires, and estimates on the nets it touched.
+slack_table $build_dir/reports/eco_repaired.txt
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -169,9 +169,6 @@ close $handle
 puts [exec cat $build_dir/reports/eco_changes.txt]
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-
-estimate_parasitics -global_routing
-slack_table $build_dir/reports/eco_estimate.txt
 
 # DETAILED ROUTE
 set drc_report $build_dir/reports/eco_drc.rpt
