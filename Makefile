@@ -109,10 +109,11 @@ signoff: final
 	exit $$status
 
 # LAYOUT PICTURE
-# doc/layout_placed.png is committed, so reviewers see the placement by unit.
-picture: place
-	ODB_FILE=$(OUT)/place.odb BOX_FILE=$(OUT)/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
-	klayout -zz -r scripts/layout_image.py -rd box_file=$(OUT)/boxes.txt -rd png_file=doc/layout_placed.png
+# doc/layout_final.png is committed, so reviewers see the final layout by unit.
+picture: final
+	ODB_FILE=$(OUT)/final.odb BOX_FILE=$(OUT)/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd box_file=$(OUT)/boxes.txt -rd png_file=doc/layout_final.png
+	klayout -zz -r scripts/gds_image.py -rd gds_file=$(OUT)/final.gds -rd png_file=doc/layout_routed.png
 
 clean:
 	rm -rf $(OUT)

@@ -30,6 +30,13 @@ model = ["sim/fakeram7_256x34.v"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
 
+# ECO
+# The routed-database ECO may only resize cells and add buffers: logic, pins and outline
+# stay as routing left them.
+[frozen]
+start = "build/pd/route.odb"
+keep = ["logic", "pins", "pin_order", "outline"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
