@@ -68,7 +68,7 @@ $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 
 eco: $(OUT)/eco.stamp
 $(OUT)/eco.stamp: $(OUT)/route.stamp FORCE
-	$(call stage,($(OPENROAD) flow/eco_spef.tcl && $(OPENROAD) flow/eco.tcl),$< flow/eco_spef.tcl flow/eco.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)
+	$(call stage,($(OPENROAD) flow/eco_spef.tcl && $(OPENROAD) flow/eco.tcl && flow/eco_route.sh),$< flow/eco_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)
 
 final: $(OUT)/views_FF.stamp
 $(OUT)/final.stamp: $(OUT)/eco.stamp FORCE

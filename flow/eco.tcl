@@ -5,7 +5,7 @@ set_thread_count 8
 # The tree and hold stages repair on estimated wires, and the routed wires differ by
 # some picoseconds. This stage reads the routed database with its extracted wires,
 # repairs setup at the slow corner and hold at the fast one, places only the new and
-# resized cells, and routes again only the nets whose pins changed or moved.
+# resized cells, and leaves the nets whose pins changed or moved to flow/eco_route.tcl.
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
 read_db $build_dir/route.odb
 
@@ -170,19 +170,5 @@ puts [exec cat $build_dir/reports/eco_changes.txt]
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
-# DETAILED ROUTE
-set drc_report $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-if {[check_antennas -report_file $build_dir/reports/eco_antenna.rpt]} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $drc_report -verbose 1
-}
-
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
-}
-puts "detailed routing violations after the ECO: $violations"
-report_design_area
-
-write_db $build_dir/eco.odb
+# The detailed route follows in flow/eco_route.tcl, which may need more than one session.
+write_db $build_dir/eco_placed.odb

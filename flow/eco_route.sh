@@ -1,0 +1,22 @@
+#!/bin/sh
+# Runs flow/eco_route.tcl until the router no longer stops on a pin without access.
+set -u
+dir=${PD_DIR:-build/pd}
+mkdir -p "$dir/logs"
+: > "$dir/eco_clear.txt"
+for attempt in 1 2 3 4 5; do
+  log="$dir/logs/eco_route_$attempt.log"
+  if openroad -exit -no_init flow/eco_route.tcl > "$log" 2>&1; then
+    cat "$log"
+    exit 0
+  fi
+  pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+  if [ -z "$pins" ]; then
+    tail -20 "$log"
+    exit 1
+  fi
+  echo "attempt $attempt stopped on pins without access: $pins"
+  echo "$pins" >> "$dir/eco_clear.txt"
+done
+echo "detailed route of the ECO still stops after 5 attempts"
+exit 1
