@@ -39,9 +39,12 @@ $(OUT)/lib/unpacked:
 	@touch $@
 
 # STAGES
+# Synthesis reads only the top, the sources and the defines from design.json, so the
+# bench's entries there do not start the flow again.
 synth: $(OUT)/synth.stamp
 $(OUT)/synth.stamp: FORCE $(OUT)/lib/unpacked
-	$(call stage,yosys -c flow/synth.tcl,$(DESIGN_JSON) $(RTL) flow/config.mk flow/synth.tcl flow/platform.tcl,$(OUT)/synth.v)
+	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}, sort_keys=True))' > $(OUT)/synth_inputs.json
+	$(call stage,yosys -c flow/synth.tcl,$(OUT)/synth_inputs.json $(RTL) flow/config.mk flow/synth.tcl flow/platform.tcl,$(OUT)/synth.v)
 
 floorplan: $(OUT)/floorplan.stamp
 $(OUT)/floorplan.stamp: $(OUT)/synth.stamp FORCE

@@ -41,7 +41,8 @@
       "+test=reassign +seed=8",
       "+test=bank_pressure +seed=9",
       "+test=commit_order +seed=10",
-      "+test=mixrates +seed=11"
+      "+test=mixrates +seed=11",
+      "+test=accumulator +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

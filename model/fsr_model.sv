@@ -38,9 +38,9 @@ package fsr_model_pkg;
   localparam int BANK_SAFE_IDLE = 460;
   // Admission near a page switch may use the enables of either page.
   localparam int SWITCH_SLACK = 8;
-  // The reset value of acc is not specified. With inc at 65535 a flow carries at every visit
-  // except when acc is zero, which happens at most once in 65536 visits, so each flow may
-  // miss one carry between core resets.
+  // A flow whose accumulator the model cannot follow (an increment that depended on a fill
+  // it does not know) may miss one carry between core resets. With inc at 65535 a flow
+  // carries at every visit except when acc is zero, once in 65536 visits.
   localparam int MISS_ALLOWANCE = 1;
 
   typedef enum int {ADM_PENDING, ADM_MUST, ADM_MAYBE, ADM_DROP} admit_t;
@@ -104,6 +104,8 @@ package fsr_model_pkg;
     int adm_upper;
     int adm_lower;
     int misses;
+    int exact_idles;
+    int exact_carries;
     int dropped;
     int certain;
     int drop_headers[$];
@@ -129,6 +131,9 @@ package fsr_model_pkg;
     bit taken;
     req_kind_t kind;
     int flow;
+    bit carry_known;
+    bit carry;
+    int acc;
   endclass
 
   class fsr_model;
@@ -155,6 +160,11 @@ package fsr_model_pkg;
     bit core_up;
     int core_up_edge;
     int last_taken = -100;
+
+    // accumulators, followed while every increment used is known
+    bit acc_known [FLOW_SLOTS];
+    int acc [FLOW_SLOTS];
+    int good_headers [FLOW_SLOTS];
 
     // flows and units
     fsr_flow flows [FLOW_SLOTS];
@@ -183,6 +193,34 @@ package fsr_model_pkg;
         flows[f] = new();
         disable_edge[f] = -1;
       end
+      clear_accumulators();
+    endfunction
+
+    function void clear_accumulators();
+      for (int f = 0; f < FLOW_SLOTS; f++) begin
+        acc_known[f] = 1;
+        acc[f] = 0;
+        good_headers[f] = 0;
+      end
+    endfunction
+
+    // The increment does not depend on the fill when it clamps at every fill, or when the
+    // flow has had no unit since the core reset, so its fill was 0 at every visit.
+    function int known_increment(int page, int f);
+      logic [27:0] word;
+      longint inc;
+      word = rate[page][f];
+      case (rate_class(word))
+        RATE_GO: return 65535;
+        RATE_STOP: return 0;
+        RATE_FREE: begin
+          if (good_headers[f] != 0) return -1;
+          inc = longint'(word[15:0]) - longint'(word[19:16]) * (longint'(1) << (word[22:20] + 4));
+          if (inc < 0) inc = 0;
+          return int'(inc);
+        end
+        default: return -1;
+      endcase
     endfunction
 
     function void fail(string text);
@@ -317,6 +355,7 @@ package fsr_model_pkg;
       core_up = 0;
       last_taken = -100;
       for (int c = 0; c < 6; c++) clear_counter(c);
+      clear_accumulators();
       events_must = '0;
       events_may = '0;
       // The macros are not cleared by a reset, but their contents after one are not
@@ -353,6 +392,7 @@ package fsr_model_pkg;
           add_count(CNT_HDR, 1, 1);
         end else begin
           fsr_unit u = new();
+          good_headers[flow]++;
           u.id = unit_count++;
           u.flow = flow;
           u.rows = count / 4;
@@ -581,8 +621,23 @@ package fsr_model_pkg;
         rc = rate_class(rate[page_act][r.flow]);
         if (rc == RATE_GO) r.kind = REQ_GO;
         else if (rc == RATE_FREE) r.kind = REQ_FREE;
+        if (rc != RATE_OFF) advance(r);
       end
       return r;
+    endfunction
+
+    // acc of an enabled flow moves at every valid position, whether or not a row is sent
+    function void advance(fsr_request r);
+      int inc;
+      int sum;
+      inc = known_increment(page_act, r.flow);
+      if (inc < 0) acc_known[r.flow] = 0;
+      if (!acc_known[r.flow]) return;
+      sum = acc[r.flow] + inc;
+      r.carry_known = 1;
+      r.carry = sum >= 65536;
+      acc[r.flow] = sum % 65536;
+      r.acc = acc[r.flow];
     endfunction
 
     function string row_text(logic [65:0] blocks [4]);
@@ -613,6 +668,19 @@ package fsr_model_pkg;
         return 0;
       end
       fs = flows[r.flow];
+      if (r.carry_known && !r.carry && !all_idle) begin
+        fail($sformatf("request t0=%0d pos %0d: flow %0d sends a row but its accumulator (%0d after the visit) does not carry: %s %s", r.t0, r.pos, r.flow, r.acc, row_text(blocks), tag_text(blocks[0])));
+        return 4;
+      end
+      if (all_idle && r.carry_known) begin
+        idle_bursts++;
+        if (r.carry && must_carry(fs, r.t0))
+          fail($sformatf("request t0=%0d pos %0d: flow %0d carries and has committed rows (unit %0d, last word at %0d) but the burst is idle", r.t0, r.pos, r.flow, fs.units[0].id, fs.units[0].end_edge));
+        else if (!r.carry && must_carry(fs, r.t0))
+          fs.exact_idles++;
+        return 0;
+      end
+      if (r.carry_known) fs.exact_carries++;
       if (all_idle) begin
         idle_bursts++;
         if (r.kind == REQ_GO && must_carry(fs, r.t0)) begin

@@ -2010,6 +2010,57 @@ module fsr_tb;
     end
   endtask
 
+  task automatic test_accumulator();
+    int flow_x;
+    int all[$];
+    int counts[$];
+    int start_acc;
+    int start;
+    int unchecked;
+    watchdog_cycles = 40000;
+    first_core_start(0);
+    probe_flows();
+    pick_flows(num_flows, all);
+    flow_x = all[0];
+    counts = {16};
+    for (int i = 1; i < num_flows; i++) counts.push_back(2);
+
+    // B: every flow at a small increment with an empty FIFO, so each acc climbs by a known step
+    cal_assign_random(1, all, counts);
+    rate_clear(1);
+    rate_build[1][flow_x] = rate_free(8, 0, 0);
+    for (int i = 1; i < num_flows; i++) rate_build[1][all[i]] = rate_free(64, 0, 0);
+    // A: every flow at 65535, which carries at every visit until acc is back at zero
+    cal_assign_random(0, all, counts);
+    rate_clear(0);
+    foreach (all[i]) rate_build[0][all[i]] = RATE_WORD_GO;
+    write_page(0);
+    write_page(1);
+    activate(1);
+    core_wait(300);
+
+    // A lost increment bit moves the first idle burst of a flow well ahead of the one that acc
+    // predicts, and the flow has rows queued by then. X also reaches its predicted idle.
+    activate(0);
+    start_acc = model.acc[flow_x];
+    $display("INFO flow %0d acc %0d at the switch to A, first idle expected after %0d visits", flow_x, start_acc, start_acc);
+    foreach (all[i]) if (!model.acc_known[all[i]]) bench_fail($sformatf("acc of flow %0d is not known at the switch", all[i]));
+    // X has eight times the positions of any other flow, and as large a share of the units
+    traffic_flows = all;
+    for (int k = 0; k < 7; k++) traffic_flows.push_back(flow_x);
+    traffic_on = 1;
+    start = cycle;
+    while (model.flows[flow_x].exact_idles == 0 && cycle < start + 24 * (start_acc + 40)) core_wait(20);
+    core_wait(200);
+    drain(all);
+    check_counters();
+    $display("INFO flow %0d: %0d carries and %0d idle bursts checked against acc", flow_x, model.flows[flow_x].exact_carries, model.flows[flow_x].exact_idles);
+    if (model.flows[flow_x].exact_idles == 0) bench_fail($sformatf("flow %0d never reached its predicted idle burst with rows queued", flow_x));
+    unchecked = 0;
+    foreach (all[i]) if (model.flows[all[i]].exact_carries == 0) unchecked++;
+    if (unchecked > 0) bench_fail($sformatf("%0d flows sent no row that acc predicted", unchecked));
+  endtask
+
   function automatic int paced_count_of(int i);
     return 8 + 4 * i;
   endfunction
@@ -2036,6 +2087,7 @@ module fsr_tb;
       "bank_pressure": test_bank_pressure();
       "commit_order": test_commit_order();
       "mixrates": test_mixrates();
+      "accumulator": test_accumulator();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
