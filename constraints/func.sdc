@@ -104,13 +104,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # CLK_CORE TO CLK_DIV2
-# Write row into the macros. The buffer loads write_data only on wq_pop, which is
-# qualified by div2_last, so the row changes only at clk_core edges that are also
-# clk_div2 edges and every wd_in pin holds for the whole clk_div2 period.
-set_multicycle_path -setup 2 -start \
-  -from [get_cells u_buffer/write_data*] -to [get_clocks clk_div2]
-set_multicycle_path -hold 1 -start \
-  -from [get_cells u_buffer/write_data*] -to [get_clocks clk_div2]
+# Write row into the macros. The buffer loads the row registers (write_word, write_par,
+# write_sync and the side word's write_flow) only on wq_pop, which is qualified by
+# div2_last, so the row changes only at clk_core edges that are also clk_div2 edges and
+# every wd_in pin holds for the whole clk_div2 period.
+set write_row [get_cells {u_buffer/write_word* u_buffer/write_par* u_buffer/write_sync* u_buffer/write_flow*}]
+set_multicycle_path -setup 2 -start -from $write_row -to [get_clocks clk_div2]
+set_multicycle_path -hold 1 -start -from $write_row -to [get_clocks clk_div2]
 
 # CLK_DIV2 TO CLK_CORE
 # Read capture. rd_row_data is loaded only on read_wait2, two clk_core edges after the

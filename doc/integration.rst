@@ -122,13 +122,14 @@ in the section ``MULTICYCLE CHECKS`` of the unit that owns it.
      - setup, hold
      - enable and reason
      - assertion
-   * - write row register ``write_data`` (``clk_core``) to ``wd_in`` of both
-       banks (``clk_div2``)
+   * - write row registers ``write_word``, ``write_par``, ``write_sync`` and
+       ``write_flow`` (``clk_core``) to ``wd_in`` of both banks (``clk_div2``)
      - 2, 1 -start
-     - ``div2_last``. The register loads only on ``wq_pop``, which needs
+     - ``div2_last``. The registers load only on ``wq_pop``, which needs
        ``div2_last``, so it changes only at ``clk_core`` edges that are also
        ``clk_div2`` edges and holds for the whole ``clk_div2`` period.
-     - ``fsr_buffer``: ``write_data`` stable unless ``div2_last`` was high
+     - ``fsr_buffer``: ``write_data`` (the row that they and the constant
+       lane-valid bits make) stable unless ``div2_last`` was high
    * - bank ``rd_out`` (``clk_div2``) to read capture ``rd_row_data``
        (``clk_core``)
      - 2, 1 -end
