@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan picture clock-report scan-shift four-state signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan check-flavours picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -90,6 +90,9 @@ early: place
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+check-flavours: final
+	$(OPENROAD) scripts/check_flavours.tcl
+
 clock-report: final
 	CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl
 	CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
@@ -109,6 +112,7 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) scripts/check_flavours.tcl || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
