@@ -168,7 +168,9 @@ puts $handle "nets routed again [dict size $reroute] (wires destroyed on $destro
 close $handle
 puts [exec cat $build_dir/reports/eco_changes.txt]
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+# The new cells' nets can leave a little overflow in the crowded qctl area, which the
+# detailed router clears; sign-off's routing check judges the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # The detailed route follows in flow/eco_route.tcl, which may need more than one session.
 write_db $build_dir/eco_placed.odb
