@@ -188,8 +188,9 @@ module fsr_tb;
     return w;
   endfunction
 
-  // One unit, with an optional error; arg is the bad count, flow, word or cut length
-  function automatic void push_unit(int flow, int count, int error = ERR_NONE, int arg = 0, int gap_pct = 0);
+  // One unit, with an optional error; arg is the bad count, flow, word or cut length, and
+  // hold is a number of idle cycles after its first row
+  function automatic void push_unit(int flow, int count, int error = ERR_NONE, int arg = 0, int gap_pct = 0, int hold = 0);
     logic [127:0] header;
     in_word_t w;
     int uid = gen_uid++;
@@ -224,6 +225,7 @@ module fsr_tb;
       flip = $urandom_range(7, 0);
       if (k == bad_word) w.parity[flip] ^= 1'b1;
       if (gap_pct > 0 && $urandom_range(99, 0) < gap_pct) in_queue.push_back(gap_word());
+      if (k == 2) push_gap(hold);
       in_queue.push_back(w);
     end
   endfunction
@@ -1784,11 +1786,12 @@ module fsr_tb;
 
   task automatic test_reassign();
     int flow_x;
+    int order[$];
     int others[$];
     int all[$];
     int counts[$];
     int switch_cycle;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     first_core_start(0);
     probe_flows();
     pick_flows(13, all);
@@ -1831,11 +1834,98 @@ module fsr_tb;
     drain(all);
     check_counters();
     check_status();
+
+    // every flow on both pages, all enabled
+    pick_flows(num_flows, order);
+    counts.delete();
+    foreach (order[i]) counts.push_back(0);
+    for (int p = 0; p < POSITIONS; p++) counts[p % num_flows]++;
+    cal_assign_random(1, order, counts);
+    for (int w = 0; w < CAL_WORDS; w++) cal_build[0][w] = cal_build[1][w];
+    for (int page = 0; page < 2; page++) begin
+      rate_clear(page);
+      foreach (order[i]) rate_build[page][order[i]] = RATE_WORD_GO;
+    end
+    write_page(1);
+    activate(1);
+    core_wait(20);
+    write_page(0);
+    traffic_gap_pct = 50;
+    traffic_flows = order;
+    traffic_on = 1;
+
+    // Each flow in turn is disabled at a switch while a unit of it has one row written and its
+    // last words are held back for longer than a scheduler pass, so the flush meets the write
+    // stage. A flow disabled at one switch is enabled again two switches later.
+    for (int k = 0; k < num_flows; k++) begin
+      int hold = 240;
+      int page = k % 2;
+      int flow = order[k];
+      int start;
+      int low;
+      int high;
+      bit err;
+      logic [31:0] data;
+
+      traffic_flows.delete();
+      foreach (order[i]) if (i < k - 2 || i > k) traffic_flows.push_back(order[i]);
+      foreach (order[i]) begin
+        logic [27:0] word;
+        word = (i == k || i == k - 1) ? RATE_WORD_OFF : RATE_WORD_GO;
+        if (model.rate[page][order[i]] !== word) begin
+          write_ok((page ? A_RATE_B : A_RATE_A) + 12'(4 * order[i]), {4'd0, word});
+          rate_build[page][order[i]] = word;
+          model.rate[page][order[i]] = word;
+        end
+      end
+
+      // the flow enabled again must be empty
+      if (k >= 2) begin
+        start = cycle;
+        while (1) begin
+          ahb_read(A_FLOW + 12'(4 * order[k - 2]), data, err);
+          if (!err && data[7:0] == 8'd0) break;
+          if (cycle > start + 2000) begin
+            bench_fail($sformatf("FLOW[%0d] = 0x%03h, still not empty %0d cycles after it was disabled", order[k - 2], data[8:0], cycle - model.disable_edge[order[k - 2]]));
+            break;
+          end
+        end
+      end
+
+      // room for two units of the flow
+      start = cycle;
+      model.flow_rows(flow, low, high);
+      while (high > 2 && cycle < start + 2000) begin
+        core_wait(10);
+        model.flow_rows(flow, low, high);
+      end
+
+      request_switch(page);
+      wait_sched_ready();
+      traffic_on = 0;
+      while (in_queue.size() > 0) core_wait(1);
+      push_unit(flow, 16);
+      push_unit(flow, 8, ERR_NONE, 0, 0, hold);
+      while (in_queue.size() > hold + 2) core_wait(1);
+      core_wait(12);
+      hold_pos0 = 0;
+      while (model.pend) core_wait(1);
+      traffic_flows.delete();
+      foreach (order[i]) if (i < k - 1 || i > k) traffic_flows.push_back(order[i]);
+      traffic_on = 1;
+    end
+    core_wait(600);
+    traffic_on = 0;
+    drain(order);
+    check_counters();
+    check_status();
   endtask
 
   task automatic test_bank_pressure();
     int counts[$];
-    watchdog_cycles = 50000;
+    int running[$];
+    int held[$];
+    watchdog_cycles = 70000;
     first_core_start(0);
     probe_flows();
     pick_flows(num_flows, flows_used);
@@ -1882,6 +1972,40 @@ module fsr_tb;
     traffic_error_pct = 15;
     core_wait(4000);
     traffic_on = 0;
+    drain(flows_used);
+    check_counters();
+
+    // B: twelve running flows, the others enabled without positions
+    foreach (flows_used[i]) begin
+      if (i < 12) running.push_back(flows_used[i]);
+      else held.push_back(flows_used[i]);
+    end
+    counts.delete();
+    foreach (running[i]) counts.push_back(0);
+    for (int p = 0; p < POSITIONS; p++) counts[p % running.size()]++;
+    cal_assign_random(1, running, counts);
+    rate_clear(1);
+    foreach (flows_used[i]) rate_build[1][flows_used[i]] = RATE_WORD_GO;
+    write_page(1);
+    activate(1);
+
+    // The lowest free row is always taken, so the held rows push the running flows' rows up
+    // the banks. The held share grows in steps and moves that boundary through the lower three
+    // quarters of each bank, where a live row wrongly marked free is soon written over.
+    traffic_flows = running;
+    traffic_error_pct = 0;
+    traffic_on = 1;
+    for (int step = 0; step < held.size(); step += 3) begin
+      for (int i = step; i < step + 3 && i < held.size(); i++) begin
+        push_unit(held[i], 16);
+        push_unit(held[i], 16);
+      end
+      core_wait(500);
+    end
+    $display("INFO %0d flows held at eight rows under %0d running flows", held.size(), running.size());
+
+    // A: every flow on the calendar again, so the held rows are read back
+    activate(0);
     drain(flows_used);
     check_counters();
   endtask
