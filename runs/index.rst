@@ -20,4 +20,5 @@ c2    8ebd909      clock tree and hold repair     0            0            0 (S
 r2    8ebd909      detailed route, GDS            +9.3         0            -9.7 (FF) 0        10        n/a        `c2 <c2_corners.rst>`_
 p6    1eb3984      placement, macro gap           -0.5         -0.9         n/a       n/a      n/a       8,076      `f1 <f1_first_signoff.rst>`_
 f1    ecd502d      GDS and sign-off groups        -14.3        -68.2        -12.2     0        0         8,777      `f1 <f1_first_signoff.rst>`_
+f2    4ff5a4f      ECO, make signoff, clean       +8.5         0            +5.0 (FF) 0        0         8,894      `f2 <f2_clean_signoff.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
