@@ -81,3 +81,15 @@ min = 1.5625
 figure = "bench_latency_cycles"
 min = 11
 max = 11
+
+# Outline at RTL freeze: 52% starting utilization in a core twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 28900
+max = 30100
+
+[[goal]]
+figure = "core_aspect"
+value = "core_height_um / core_width_um"
+min = 1.98
+max = 2.02
