@@ -675,8 +675,21 @@ module fsr_ahb #(
         end
     end
 
+    `ifndef SYNTHESIS
+    // CHECKS ARMED AFTER THE FIRST RESET
+    // A simulation may start from any register state, and rst follows rst_core_n only once the
+    // reset synchronizer has clocked it through. The checks below are armed from the first clk_core
+    // edge after the first reset of this domain ends, so a random or all-ones start does not fire them.
+    bit mc_reset_seen = 1'b0;
+    bit mc_armed = 1'b0;
+    always @(posedge clk_core) begin
+      if (rst) mc_reset_seen <= 1'b1;
+      mc_armed <= mc_reset_seen && !rst;
+    end
+
     // MULTICYCLE CHECK
     // The rate port changes only at clk_div4 edges, so the rate RAM pins hold for a whole period.
-    assert property (@(posedge clk_core) disable iff (rst) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
+    assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
+    `endif
 
 endmodule

@@ -252,11 +252,24 @@ module fsr_buffer (
     end
   end
 
+  `ifndef SYNTHESIS
+  // CHECKS ARMED AFTER THE FIRST RESET
+  // A simulation may start from any register state, and rst follows rst_core_n only once the
+  // reset synchronizer has clocked it through. The checks below are armed from the first clk_core
+  // edge after the first reset of this domain ends, so a random or all-ones start does not fire them.
+  bit mc_reset_seen = 1'b0;
+  bit mc_armed = 1'b0;
+  always @(posedge clk_core) begin
+    if (rst) mc_reset_seen <= 1'b1;
+    mc_armed <= mc_reset_seen && !rst;
+  end
+
   // MULTICYCLE CHECKS
   // The write row changes only at clk_div2 edges, so wd_in holds for a whole clk_div2 period.
   // The capture loads at the clk_div2 edge after its read's macro edge, before the macro output moves.
-  assert property (@(posedge clk_core) disable iff (rst) !$past(div2_last) |-> $stable(write_data));
-  assert property (@(posedge clk_core) disable iff (rst) read_wait2 |-> div2_last);
-  assert property (@(posedge clk_core) disable iff (rst) !$past(read_wait2) |-> $stable(rd_row_data));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div2_last) |-> $stable(write_data));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) read_wait2 |-> div2_last);
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(read_wait2) |-> $stable(rd_row_data));
+  `endif
 
 endmodule

@@ -436,11 +436,24 @@ module fsr_qctl #(
     end
   end
 
+  `ifndef SYNTHESIS
+  // CHECKS ARMED AFTER THE FIRST RESET
+  // A simulation may start from any register state, and rst follows rst_core_n only once the
+  // reset synchronizer has clocked it through. The checks below are armed from the first clk_core
+  // edge after the first reset of this domain ends, so a random or all-ones start does not fire them.
+  bit mc_reset_seen = 1'b0;
+  bit mc_armed = 1'b0;
+  always @(posedge clk_core) begin
+    if (rst) mc_reset_seen <= 1'b1;
+    mc_armed <= mc_reset_seen && !rst;
+  end
+
   // MULTICYCLE CHECKS
   // fill_snap changes only at clk_div4 edges, and the scheduler's results are taken only in the
   // last clk_core cycle of a clk_div4 period.
-  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> $stable(fill_snap));
-  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
-  assert property (@(posedge clk_core) disable iff (rst) flush_stage1 |-> $past(phase == 2'd3));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable(fill_snap));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage1 |-> $past(phase == 2'd3));
+  `endif
 
 endmodule

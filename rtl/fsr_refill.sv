@@ -491,10 +491,23 @@ module fsr_refill #(
     end
   end
 
+  `ifndef SYNTHESIS
+  // CHECKS ARMED AFTER THE FIRST RESET
+  // A simulation may start from any register state, and rst follows rst_core_n only once the
+  // reset synchronizer has clocked it through. The checks below are armed from the first clk_core
+  // edge after the first reset of this domain ends, so a random or all-ones start does not fire them.
+  bit mc_reset_seen = 1'b0;
+  bit mc_armed = 1'b0;
+  always @(posedge clk_core) begin
+    if (rst) mc_reset_seen <= 1'b1;
+    mc_armed <= mc_reset_seen && !rst;
+  end
+
   // MULTICYCLE CHECKS
   // The scheduler's results hold over the whole clk_div4 period, and the increments are written
   // only in its last clk_core cycle.
-  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> $stable({res_valid, res_flow, res_inc_a, res_inc_b, res_va, res_vb}));
-  assert property (@(posedge clk_core) disable iff (rst) !$past(phase == 2'd3) |-> ($stable(inc_a) && $stable(inc_b)));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable({res_valid, res_flow, res_inc_a, res_inc_b, res_va, res_vb}));
+  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(inc_a) && $stable(inc_b)));
+  `endif
 
 endmodule
