@@ -59,10 +59,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports in_ready]
 set egress_inputs [get_ports {eg_req_valid eg_req_pos[*]}]
 set egress_outputs [get_ports {eg_valid eg_first eg_data[*]}]
 set_input_delay {*}$core_outside -max 350 $egress_inputs
-# The egress request registers sit on the late east end of the clk_core tree, and
-# hold is repaired on wire estimates that read about 16 ps optimistic there after
-# detailed routing. The minimum is 20 ps below the budget's 0 to keep that margin.
-set_input_delay {*}$core_outside -min -20 $egress_inputs
+set_input_delay {*}$core_outside -min 0 $egress_inputs
 set_output_delay {*}$core_outside -max 350 $egress_outputs
 set_output_delay {*}$core_outside -min 0 $egress_outputs
 
