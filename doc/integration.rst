@@ -94,11 +94,11 @@ ports                      clock      input delay    output delay   left inside
 scan ports (south)         own chain  30% of period  30% of period
 ========================== ========== ============== ============== ==================
 
-Minimum delays are 0, except on the egress inputs. Their minimum input delay
-is -20 ps, which keeps 20 ps of hold margin below the budget's 0, because their
-registers sit on the late east end of the ``clk_core`` tree and hold is
-repaired on wire estimates that read about 16 ps optimistic there after
-detailed routing. The resets are asynchronous and need no budget. The budgets
+Minimum delays are 0 on every port. The egress request registers sit on the
+late east end of the ``clk_core`` tree, where hold repaired on wire estimates
+read about 16 ps optimistic after detailed routing. That margin is kept by the
+flow, in the hold repair of the routed-database ECO on extracted wires, and not
+in the SDC. The resets are asynchronous and need no budget. The budgets
 assume a BUFx4_ASAP7_75t_R driver on every input and a 10 fF load on every
 output. The ingress budget is the tightest, because the demapper sits across
 the ODU switch. Each edge's pins are spread evenly along the core span in port
