@@ -1791,7 +1791,7 @@ module fsr_tb;
     int all[$];
     int counts[$];
     int switch_cycle;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 200000;
     first_core_start(0);
     probe_flows();
     pick_flows(13, all);
@@ -1919,6 +1919,119 @@ module fsr_tb;
     drain(order);
     check_counters();
     check_status();
+
+    flush_meets_write(order);
+    check_counters();
+    check_status();
+  endtask
+
+  // Polls FLOW[f] until it shows the given committed and reserved rows
+  task automatic wait_flow_rows(int f, int committed, int reserved, int limit);
+    bit err;
+    logic [31:0] data;
+    int start = cycle;
+    while (1) begin
+      ahb_read(A_FLOW + 12'(4 * f), data, err);
+      if (!err && int'(data[3:0]) == committed && int'(data[7:4]) == reserved) break;
+      if (cycle > start + limit) begin
+        bench_fail($sformatf("FLOW[%0d] = 0x%03h, expected %0d committed and %0d reserved rows within %0d cycles", f, data[8:0], committed, reserved, limit));
+        break;
+      end
+    end
+  endtask
+
+  // The shim asks for position 0 only when the switch is ready and stops right after it, so
+  // no row is read around the switch
+  task automatic switch_quiet(int page);
+    int start;
+    req_mode = REQ_OFF;
+    request_switch(page);
+    wait_sched_ready();
+    req_next_pos = 0;
+    req_wait = 0;
+    hold_pos0 = 0;
+    req_mode = REQ_LINE;
+    start = cycle;
+    while (model.pend && cycle < start + 100) core_wait(1);
+    req_mode = REQ_OFF;
+    if (model.pend) bench_fail($sformatf("switch to page %0d not made at position 0", page));
+  endtask
+
+  // Each flow in turn is disabled at a switch while it holds two committed rows and a unit
+  // with one row written, and K, whose rows lie below, is disabled with it. The egress stays
+  // quiet, so rows are taken lowest first and G gets the flow's first committed row after the
+  // first flush. A head not left on the unit's first row makes the second flush free that row
+  // of G, and H is then written over it.
+  task automatic flush_meets_write(int order[$]);
+    int n = order.size();
+    for (int j = 0; j < n; j++) begin
+      int page = j % 2;
+      int flow = order[j];
+      int flow_g = order[(j + 1) % n];
+      int flow_h = order[(j + 2) % n];
+      int flow_k = order[(j + 3) % n];
+      int start;
+      int low_g;
+      int high_g;
+      int low_h;
+      int high_h;
+
+      // incoming page: the flow and K disabled
+      req_mode = REQ_OFF;
+      foreach (order[i]) begin
+        logic [27:0] word;
+        word = (i == j || i == (j + 3) % n) ? RATE_WORD_OFF : RATE_WORD_GO;
+        if (model.rate[page][order[i]] !== word) begin
+          write_ok((page ? A_RATE_B : A_RATE_A) + 12'(4 * order[i]), {4'd0, word});
+          rate_build[page][order[i]] = word;
+          model.rate[page][order[i]] = word;
+        end
+      end
+
+      // rows of K, two committed rows of the flow, and its unit held after one row
+      wait_flow_rows(flow, 0, 0, 200);
+      wait_flow_rows(flow_k, 0, 0, 200);
+      ingress_enable = 1;
+      push_unit(flow_k, 8);
+      push_unit(flow, 8);
+      push_unit(flow, 8, ERR_NONE, 0, 0, 8);
+      while (in_queue.size() > 10) core_wait(1);
+      ingress_enable = 0;
+      wait_flow_rows(flow_k, 2, 0, 200);
+      wait_flow_rows(flow, 2, 2, 200);
+
+      // both disabled at the switch, two passes after the last one, first flush
+      while (cycle < model.switch_edge + 640) core_wait(10);
+      switch_quiet(page);
+      wait_flow_rows(flow_k, 0, 0, 8 * num_flows);
+      wait_flow_rows(flow, 0, 2, 8 * num_flows);
+
+      // the held unit completes and G follows it, second flush, then H
+      ingress_enable = 1;
+      push_unit(flow_g, 12);
+      wait_flow_rows(flow, 0, 0, 8 * num_flows);
+      push_unit(flow_h, 8);
+      while (in_queue.size() > 0) core_wait(1);
+      core_wait(40);
+
+      // G and H read out
+      req_next_pos = $urandom_range(POSITIONS - 1, 0);
+      req_wait = 0;
+      req_mode = REQ_LINE;
+      start = cycle;
+      while (1) begin
+        model.flow_rows(flow_g, low_g, high_g);
+        model.flow_rows(flow_h, low_h, high_h);
+        if (high_g == 0 && high_h == 0) break;
+        if (cycle > start + 4 * POSITIONS * 2) begin
+          bench_fail($sformatf("flows %0d and %0d still hold rows %0d cycles after the flush of flow %0d", flow_g, flow_h, cycle - start, flow));
+          break;
+        end
+        core_wait(10);
+      end
+      req_mode = REQ_OFF;
+      core_wait(20);
+    end
   endtask
 
   task automatic test_bank_pressure();
