@@ -70,18 +70,26 @@ $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
 
 eco: $(OUT)/eco.stamp
-$(OUT)/eco.stamp: $(OUT)/route.stamp FORCE
-	$(call stage,($(OPENROAD) flow/eco_spef.tcl && $(OPENROAD) flow/eco.tcl && flow/eco_route.sh),$< flow/eco_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)
+$(OUT)/eco_setup.stamp: $(OUT)/route.stamp FORCE
+	$(call stage,flow/eco.sh setup,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/timing_report.tcl flow/eco_setup.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_setup.odb)
+
+$(OUT)/eco.stamp: $(OUT)/eco_setup.stamp FORCE
+	$(call stage,flow/eco.sh hold,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)
 
 final: $(OUT)/views_FF.stamp
 $(OUT)/final.stamp: $(OUT)/eco.stamp FORCE
 	$(call stage,$(OPENROAD) flow/final.tcl,$< flow/final.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/final.gds)
 
+# Each corner also gets the slack of both modes, as sign-off times them, for the ECO's record.
+final_timing = for mode in func shift; do \
+  REPORT_DB=$(OUT)/final.odb REPORT_SPEF=$(OUT)/final_$(1).spef REPORT_CORNER=$(1) REPORT_MODE=$$mode \
+  REPORT_FILE=$(OUT)/reports/timing_final_$${mode}_$(1).txt $(OPENROAD) flow/timing_report.tcl || exit 1; done
+
 $(OUT)/views_SS.stamp: $(OUT)/final.stamp FORCE
-	$(call stage,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl,$< flow/views.tcl constraints/func.sdc,$(OUT)/fsr_SS.lib)
+	$(call stage,(VIEW_CORNER=SS $(OPENROAD) flow/views.tcl && $(call final_timing,SS)),$< flow/views.tcl flow/timing_report.tcl flow/eco_common.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/fsr_SS.lib)
 
 $(OUT)/views_FF.stamp: $(OUT)/views_SS.stamp FORCE
-	$(call stage,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl,$< flow/views.tcl constraints/func.sdc,$(OUT)/fsr_FF.lib)
+	$(call stage,(VIEW_CORNER=FF $(OPENROAD) flow/views.tcl && $(call final_timing,FF)),$< flow/views.tcl flow/timing_report.tcl flow/eco_common.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/fsr_FF.lib)
 
 # CHECKS
 early: place
@@ -114,6 +122,32 @@ signoff: final
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/check_flavours.tcl || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Every view is taken from the final database and the views written from it. The SDC
+# of each mode is written by the timer on the final wires, then read back against the
+# hand-off netlist by OpenSTA alone, which fails on any name that matches nothing.
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+STA := sta -exit -no_init -no_splash
+
+.PHONY: handoff
+handoff: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(LOGS)
+	cp $(OUT)/final.odb $(HANDOFF)/fsr.odb
+	cp $(OUT)/final.gds $(HANDOFF)/fsr.gds
+	cp $(OUT)/fsr.lef $(OUT)/fsr_SS.lib $(OUT)/fsr_FF.lib $(HANDOFF)/
+	cp $(OUT)/final.v $(HANDOFF)/fsr.v
+	cp $(OUT)/final_SS.spef $(HANDOFF)/fsr_SS.spef
+	cp $(OUT)/final_FF.spef $(HANDOFF)/fsr_FF.spef
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DB=$(OUT)/final.odb HANDOFF_SPEF=$(OUT)/final_SS.spef HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode \
+	    $(STA) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_check_$$mode.log; exit 1; }; \
+	  tail -1 $(LOGS)/handoff_check_$$mode.log; \
+	done
 
 # LAYOUT PICTURE
 # doc/layout_final.png is committed, so reviewers see the final layout by unit.

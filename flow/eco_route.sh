@@ -1,11 +1,13 @@
 #!/bin/sh
 # Runs flow/eco_route.tcl until the router no longer stops on a pin without access.
+# Usage: flow/eco_route.sh INPUT OUTPUT, database names without .odb.
 set -u
 dir=${PD_DIR:-build/pd}
+export ECO_IN=$1 ECO_OUT=$2
 mkdir -p "$dir/logs"
-: > "$dir/eco_clear.txt"
+: > "$dir/${ECO_OUT}_clear.txt"
 for attempt in 1 2 3 4 5; do
-  log="$dir/logs/eco_route_$attempt.log"
+  log="$dir/logs/${ECO_OUT}_route_$attempt.log"
   if openroad -exit -no_init flow/eco_route.tcl > "$log" 2>&1; then
     cat "$log"
     exit 0
@@ -16,7 +18,7 @@ for attempt in 1 2 3 4 5; do
     exit 1
   fi
   echo "attempt $attempt stopped on pins without access: $pins"
-  echo "$pins" >> "$dir/eco_clear.txt"
+  echo "$pins" >> "$dir/${ECO_OUT}_clear.txt"
 done
-echo "detailed route of the ECO still stops after 5 attempts"
+echo "detailed route of $ECO_OUT still stops after 5 attempts"
 exit 1

@@ -1,0 +1,181 @@
+# SLACK BY CLOCK
+# Worst slack of each clock's group and the total over its failing endpoints, one
+# line a side, for the corner that the session has loaded.
+proc slack_table {file} {
+  set handle [open $file w]
+  foreach side {max min} {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      set paths [find_timing_paths -path_delay $side -path_group $clock \
+                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      set worst [expr {[llength $paths] ? 0.0 : [sta::time_ui_sta 1e6]}]
+      set total 0.0
+      foreach path $paths {
+        set worst [expr {min($worst, [$path slack])}]
+        set total [expr {$total + [$path slack]}]
+      }
+      if {[llength $paths] == 0} {
+        set path [find_timing_paths -path_delay $side -path_group $clock -group_path_count 1]
+        if {[llength $path]} {
+          set worst [[lindex $path 0] slack]
+        }
+      }
+      puts $handle [format "%-9s %-5s WNS %8.1f ps  TNS %10.1f ps  %5d failing endpoints" $clock \
+        [dict get {max setup min hold} $side] [sta::time_sta_ui $worst] [sta::time_sta_ui $total] \
+        [llength $paths]]
+    }
+  }
+  close $handle
+  puts [exec cat $file]
+}
+
+# STATE BEFORE A REPAIR
+# Each cell's master and place, and each net's pins, to find what the repair touched.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_net {net} {
+  return [expr {[lsearch -exact {POWER GROUND} [$net getSigType]] < 0}]
+}
+
+proc take_snapshot {} {
+  global cells_before nets_before
+  set block [ord::get_db_block]
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# CELLS A REPAIR ADDED, RESIZED AND REMOVED
+# By master, and by the name prefix that the repair gives each kind of new cell.
+proc count_changes {file command} {
+  global cells_before
+  set block [ord::get_db_block]
+  set added_masters {}
+  set added_kinds {}
+  set resized_masters {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set present $name 1
+    if {![dict exists $cells_before $name]} {
+      dict incr added_masters $master
+      set kind [regsub {[_0-9]+$} [lindex [split $name /] end] {}]
+      dict incr added_kinds $kind
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+      dict incr resized_masters "[lindex [dict get $cells_before $name] 0] -> $master"
+    }
+  }
+  set removed 0
+  dict for {name state} $cells_before {
+    if {![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  set added [tcl::mathop::+ 0 {*}[dict values $added_masters]]
+  set resized [tcl::mathop::+ 0 {*}[dict values $resized_masters]]
+  set handle [open $file w]
+  puts $handle "$command: cells added $added, resized $resized, removed $removed"
+  foreach {kind count} [lsort -stride 2 -index 0 $added_kinds] {
+    puts $handle [format "  added   %-40s %6d" "name $kind*" $count]
+  }
+  foreach {master count} [lsort -stride 2 -index 0 $added_masters] {
+    puts $handle [format "  added   %-40s %6d" $master $count]
+  }
+  foreach {change count} [lsort -stride 2 -index 0 $resized_masters] {
+    puts $handle [format "  resized %-40s %6d" $change $count]
+  }
+  close $handle
+  puts [exec cat $file]
+  return [expr {$added + $resized + $removed}]
+}
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+proc place_changes {} {
+  global cells_before
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed or one of its cells is new, resized or
+# moved. Its wires are destroyed, and the incremental global route gives it new guides.
+proc clear_changed_nets {file} {
+  global cells_before nets_before
+  set block [ord::get_db_block]
+  set reroute {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![dict exists $cells_before $name]}]
+    if {!$changed} {
+      lassign [dict get $cells_before $name] master location
+      if {$master ne [[$inst getMaster] getName]} {
+        set changed 1
+      } elseif {$location ne [$inst getLocation]} {
+        set changed 1
+        incr moved
+      }
+    }
+    if {$changed} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+          dict set reroute [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set reroute $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set handle [open $file a]
+  puts $handle "cells moved by legalization $moved"
+  puts $handle "nets routed again [dict size $reroute] (wires destroyed on $destroyed)"
+  close $handle
+  return [dict size $reroute]
+}
