@@ -12,22 +12,72 @@ in the interface document.
 Views
 -----
 
-The Makefile builds every view from the final routed database. None of them
-is kept in the repository, and none has been built yet.
+``make handoff`` collects the views into build/handoff after ``make final``.
+Every view comes from the final routed database (build/pd/final.odb), which
+flow/final.tcl writes after filler placement on the ECO database. No view is
+kept in the repository.
 
-=========== ==================================================================
-view        contents
-=========== ==================================================================
-GDS         full layout, with the kit's SRAM macro layouts
-LEF         abstract with pins and obstructions on M1 to M7, supply pins on
-            the M6 straps
-Liberty     timing model of the ports, one file per corner (SS 0.63 V 100 C
-            and FF), each written in its own session from an SDC without
-            the clock port's driving cell
-netlist     gate-level Verilog with scan stitched, SRAMs as macro instances
-SPEF        one per corner (max RC at SS, min RC at FF)
-SDC         one per mode, ``func`` and ``shift``
-=========== ==================================================================
+=========== =================================== ====================================================
+view        file                                made by
+=========== =================================== ====================================================
+database    ``fsr.odb``                         flow/final.tcl
+GDS         ``fsr.gds``                         flow/final.tcl, KLayout from the final DEF and the
+                                                kit's cell layouts
+LEF         ``fsr.lef``                         flow/final.tcl, ``write_abstract_lef`` on the final
+                                                database, with ``-bloat_occupied_layers``
+Liberty     ``fsr_SS.lib``, ``fsr_FF.lib``      flow/views.tcl, one session per corner on the final
+                                                database and that corner's SPEF
+netlist     ``fsr.v``                           flow/final.tcl, ``write_verilog`` of the final
+                                                database without fillers and tap cells
+SPEF        ``fsr_SS.spef``, ``fsr_FF.spef``    flow/final.tcl, OpenRCX on the final database
+SDC         ``fsr_func.sdc``, ``fsr_shift.sdc`` flow/handoff_sdc.tcl, one session per mode on the
+                                                final database with the SS Liberty and SPEF
+=========== =================================== ====================================================
+
+- The kit has no layout for the fakeram macros, so their cells in the GDS
+  are empty.
+- The kit has one set of extraction rules, so both SPEF files carry the same
+  wires.
+- Each Liberty view is written from a copy of the functional SDC without
+  the driving cell, which the view would otherwise add to every arc from a
+  port.
+- The netlist has the scan chains stitched and the SRAMs as macro
+  instances.
+
+The committed SDC of each mode sources the sign-off helper, which measures
+the block's own clock arrival at its port registers and names the register
+nearest the mean. The integrator does not have that helper, so we read each
+mode's SDC on the final database with the clock tree marked as built, and
+OpenSTA's ``write_sdc`` writes it back. Note that ``write_sdc`` does not fold
+the arrival into the delay. Every port delay keeps the specification's value
+and names the clock pin of the chosen register with ``-reference_pin``, so the
+integrator's timer counts it from the clock arrival at that pin, at each
+corner. Other changes from the committed SDC:
+
+- Variables and wildcards are expanded to single ports, pins and cells.
+- Every clock is propagated.
+- Exceptions that differ only in their start points are merged into one
+  command, and default options are left out (``-end`` on a setup multicycle
+  path, ``-start`` on a hold one).
+- Comments are lost. The reasons for the exceptions are in the cross-ratio
+  section below and in constraints/.
+
+``write_sdc`` writes bare numbers in the session's units, which the kit's
+cell Liberty sets to ps and fF. The script adds
+``set_units -time ps -capacitance fF`` after ``current_design``, so a timer
+with other units reports the mismatch.
+
+flow/handoff_check.tcl then reads each SDC in a fresh OpenSTA session, without
+the database, with the SS Liberty and ``fsr.v``, as the integrator's timer
+would. ``make handoff`` fails when the check finds any of these:
+
+- a read error, or any warning from ``read_verilog``, ``link_design`` or
+  ``read_sdc`` (a name that matches nothing is only a warning in OpenSTA)
+- a ``source`` command or a call of the helper
+- no ``set_units`` line in ps and fF
+- a command of the committed SDC that is missing
+- a clock of the committed SDC that is missing, or a divided clock that is
+  not a generated clock
 
 Clocks
 ------
