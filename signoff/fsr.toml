@@ -76,3 +76,33 @@ reason = "SEQ and NONSEQ transfers are served alike, and no writable register ha
 what = "constant_output"
 names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
 reason = "every register is at most 28 bits wide but ID, whose bits 28, 29 and 31 are 0"
+
+# FAULTS
+# Each patch moves one multicycle enable off its qualifying edge, and the assertion of that
+# exception must fail the bench.
+[[fault]]
+patch = "tests/cases/write_row_without_div2_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/read_capture_one_cycle_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fill_snapshot_in_phase_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/rate_port_without_div4_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/increment_write_in_phase_two.patch"
+fails = "bench"
+
+[[fault]]
+name = "slvt_share"
+build = "openroad -exit -no_init tests/cases/slvt_swap.tcl"
+command = "openroad -exit -no_init scripts/check_flavours.tcl"
+says = "FAILED  SLVT 40.0%"
+needs = ["build/pd/final.odb"]
