@@ -61,35 +61,42 @@ proc take_snapshot {} {
 }
 
 # CELLS A REPAIR ADDED, RESIZED AND REMOVED
-# By master, and by the name prefix that the repair gives each kind of new cell.
-proc count_changes {file command} {
-  global cells_before
-  set block [ord::get_db_block]
+# Against the masters taken before the repair, by master and by the name prefix that
+# the repair gives each kind of new cell.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc count_changes {file command before} {
   set added_masters {}
   set added_kinds {}
   set resized_masters {}
   set present {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     dict set present $name 1
-    if {![dict exists $cells_before $name]} {
+    if {![dict exists $before $name]} {
       dict incr added_masters $master
       set kind [regsub {[_0-9]+$} [lindex [split $name /] end] {}]
       dict incr added_kinds $kind
-    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
-      dict incr resized_masters "[lindex [dict get $cells_before $name] 0] -> $master"
+    } elseif {[dict get $before $name] ne $master} {
+      dict incr resized_masters "[dict get $before $name] -> $master"
     }
   }
   set removed 0
-  dict for {name state} $cells_before {
+  dict for {name master} $before {
     if {![dict exists $present $name]} {
       incr removed
     }
   }
   set added [tcl::mathop::+ 0 {*}[dict values $added_masters]]
   set resized [tcl::mathop::+ 0 {*}[dict values $resized_masters]]
-  set handle [open $file w]
+  set handle [open $file a]
   puts $handle "$command: cells added $added, resized $resized, removed $removed"
   foreach {kind count} [lsort -stride 2 -index 0 $added_kinds] {
     puts $handle [format "  added   %-40s %6d" "name $kind*" $count]

@@ -20,13 +20,20 @@ unset_case_analysis [get_ports scan_en]
 slack_table $build_dir/reports/eco_hold_before.txt
 
 # REPAIR
-# The margin stands for the wire estimates that the earlier hold repairs worked on, and
-# for the nets that this ECO routes again.
+# Slew is repaired again at this corner, where wire-bound slews read a few picoseconds
+# higher than at SS. The hold margin stands for the wire estimates that the earlier hold
+# repairs worked on, and for the nets that this ECO routes again.
 take_snapshot
+file delete $build_dir/reports/eco_hold_cells.txt
 global_route -start_incremental
+set masters [cell_masters]
+repair_design -slew_margin 15 -cap_margin 10
+count_changes $build_dir/reports/eco_hold_cells.txt "repair_design at FF" $masters
+set masters [cell_masters]
 repair_timing -hold -hold_margin 10
+count_changes $build_dir/reports/eco_hold_cells.txt "repair_timing -hold at FF" $masters
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_hold_checks.rpt
 slack_table $build_dir/reports/eco_hold_repaired.txt
-count_changes $build_dir/reports/eco_hold_cells.txt "repair_timing -hold at FF"
 
 # PLACEMENT AND GUIDES
 place_changes

@@ -26,11 +26,21 @@ unset_case_analysis [get_ports scan_en]
 slack_table $build_dir/reports/eco_setup_before.txt
 
 # REPAIR
+# Slew and capacitance first, since the routed wires of a few wide nets are slower
+# than their estimates: one 80-load net in wgear reached 350 ps of slew at its loads
+# against the 320 ps limit. The margin covers the fast corner, where that slew is
+# higher still.
 take_snapshot
+file delete $build_dir/reports/eco_setup_cells.txt
 global_route -start_incremental
+set masters [cell_masters]
+repair_design -slew_margin 15 -cap_margin 10
+count_changes $build_dir/reports/eco_setup_cells.txt "repair_design at SS" $masters
+set masters [cell_masters]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+count_changes $build_dir/reports/eco_setup_cells.txt "repair_timing -setup at SS" $masters
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_setup_checks.rpt
 slack_table $build_dir/reports/eco_setup_repaired.txt
-set changes [count_changes $build_dir/reports/eco_setup_cells.txt "repair_timing -setup at SS"]
 
 # PLACEMENT AND GUIDES
 place_changes
