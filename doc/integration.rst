@@ -95,11 +95,55 @@ clock           frequency   notes
 not seen at the ports. Their high time is one ``clk_core`` high phase, and
 the gates pass their enables in the low phase. The constraints assume a 50%
 duty cycle on ``clk_core``, and any duty-cycle error of the chip tree comes
-straight off both. The block's own ``clk_core`` insertion is planned at 350 ps and is
-contained in the Liberty arcs. The port budgets count from the mean clock
-arrival at the block's port registers, so the top level balances the
-demapper and shim registers against the Liberty view, not against the clock
-pin.
+straight off both. The block's own ``clk_core`` insertion is contained in the
+Liberty arcs. The port budgets count from the mean clock arrival at the
+block's port registers, so the top level balances the demapper and shim
+registers against the Liberty view, not against the clock pin.
+
+Measured clocks
+~~~~~~~~~~~~~~~
+
+Arrivals at the register clock pins of the final database of run f4, with
+extracted wires and without OCV derates (scripts/clock_report.tcl, one corner
+a session), in ps. The specification's limits are 350 ps of insertion on
+``clk_core``, 420 ps on the divided clocks and 80 ps of skew.
+
+========== ===== ===================== ===================== ======= =======
+clock      sinks SS min / mean / max   FF min / mean / max   SS skew FF skew
+========== ===== ===================== ===================== ======= =======
+clk_core   10389 214.8 / 236.0 / 263.4 128.1 / 142.5 / 168.3 48.6    40.2
+clk_div2   10    201.7 / 218.6 / 232.6 113.5 / 129.9 / 143.2 30.9    29.7
+clk_div4   71    235.6 / 241.7 / 256.9 141.4 / 146.0 / 156.2 21.3    14.8
+hclk       124   85.9 / 90.6 / 94.4    53.2 / 58.6 / 61.8    8.4     8.6
+========== ===== ===================== ===================== ======= =======
+
+The ``clk_div2`` sinks are the ten bank macros.
+
+Skew at the crossing registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register pair with a path between ``clk_core`` and a divided clock, in
+each direction, from the same run. The skew of a pair is its capture arrival
+minus its launch arrival, and the worst is the largest in magnitude, against
+the specification's 80 ps.
+
+=================== ====== ===== ====== ======= ===== ================================================================
+direction           corner pairs launch capture worst worst pair
+=================== ====== ===== ====== ======= ===== ================================================================
+clk_core > clk_div2 SS     802   233.7  218.2   -59.1 ``u_refill/rd_req`` > ``u_buffer/u_bank0_data2/u_ram``
+clk_div2 > clk_core SS     580   218.1  241.2   +52.9 ``u_buffer/u_bank0_data2/u_ram`` > ``u_buffer/rd_row_data[131]``
+clk_core > clk_div4 SS     312   238.4  245.4   +31.0 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_a[1]``
+clk_div4 > clk_core SS     15126 239.6  243.1   -24.7 ``u_sched/res_en_b`` > ``u_qctl/en_b[26]``
+clk_core > clk_div2 FF     802   142.4  129.5   -52.8 ``u_buffer/write_word[132]`` > ``u_buffer/u_bank0_data2/u_ram``
+clk_div2 > clk_core FF     580   129.5  148.9   +47.5 ``u_buffer/u_bank0_data2/u_ram`` > ``u_buffer/rd_row_data[131]``
+clk_core > clk_div4 FF     312   143.9  148.3   +22.6 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_a[1]``
+clk_div4 > clk_core FF     15126 144.5  146.9   -18.2 ``u_sched/res_en_b`` > ``u_qctl/en_b[26]``
+=================== ====== ===== ====== ======= ===== ================================================================
+
+The worst crossings are at the bank macros, whose clock pins sit on the
+``clk_div2`` branch and are reached before the ``clk_core`` registers around
+them. The macro arrival is taken at its clock pin, and the macro's own clock
+to output comes from its typical-only Liberty, so these pairs are estimates.
 
 Resets
 ------
@@ -161,25 +205,35 @@ Cross-ratio multicycle paths
 The divided clocks are internal, so these exceptions matter only to a flat
 timing run of the chip, which must take them from the block's SDC. Every other
 path between ``clk_core`` and a divided clock is timed in one ``clk_core``
-period. Each exception has an assertion that its source holds over the window,
-in the section ``MULTICYCLE CHECKS`` of the unit that owns it.
+period. The table follows the SDC's exceptions in their order, one row for
+each pair of setup and hold lines.
+
+Each exception has an assertion that its source holds over the window, in the
+section ``MULTICYCLE CHECKS`` of the unit that owns it. The assertions are
+armed from the first ``clk_core`` edge after the first reset, and every bench
+run carries them, so every run shows each enable holding its data. Each
+assertion is also seen to fire on a broken enable: a fault of the sign-off
+configuration (tests/cases/) patches the enable, and the bench must fail on
+that assertion in every whole sign-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 40 28
+   :widths: 20 9 30 22 19
 
    * - from, to
      - setup, hold
      - enable and reason
      - assertion
+     - fault
    * - write row registers ``write_word``, ``write_par``, ``write_sync`` and
        ``write_flow`` (``clk_core``) to ``wd_in`` of both banks (``clk_div2``)
      - 2, 1 -start
      - ``div2_last``. The registers load only on ``wq_pop``, which needs
-       ``div2_last``, so it changes only at ``clk_core`` edges that are also
-       ``clk_div2`` edges and holds for the whole ``clk_div2`` period.
+       ``div2_last``, so the row changes only at ``clk_core`` edges that are
+       also ``clk_div2`` edges and holds for the whole ``clk_div2`` period.
      - ``fsr_buffer``: ``write_data`` (the row that they and the constant
        lane-valid bits make) stable unless ``div2_last`` was high
+     - write_row_without_div2_last
    * - bank ``rd_out`` (``clk_div2``) to read capture ``rd_row_data``
        (``clk_core``)
      - 2, 1 -end
@@ -187,11 +241,22 @@ in the section ``MULTICYCLE CHECKS`` of the unit that owns it.
        the macro edge of its read, which fixes the 11-cycle latency.
      - ``fsr_buffer``: ``read_wait2`` only in a ``div2_last`` cycle, and
        ``rd_row_data`` stable unless ``read_wait2`` was high
+     - read_capture_one_cycle_early
    * - ``fill_snap`` (``clk_core``, qctl) to the scheduler (``clk_div4``)
      - 4, 3 -start
      - ``phase = 3``. The snapshot loads only at ``clk_div4`` edges and holds
        for the whole scheduler cycle.
      - ``fsr_qctl``: ``fill_snap`` stable unless ``phase`` was 3
+     - fill_snapshot_in_phase_one
+   * - config agent rate port ``rate_ce``, ``rate_we``, ``rate_page``,
+       ``rate_addr``, ``rate_wdata`` (``clk_core``) to the rate RAM pins
+       (``clk_div4``)
+     - 4, 3 -start
+     - ``div4_last``. The registers load only on ``rate_start`` and
+       ``rate_end``, both in a ``div4_last`` cycle, and hold until the next
+       ``clk_div4`` edge, where the RAM takes them.
+     - ``fsr_ahb``: the rate port stable unless ``div4_last`` was high
+     - rate_port_without_div4_last
    * - scheduler ``res_*`` (``clk_div4``) to ``inc_a``, ``inc_b`` (refill),
        ``en_a``, ``en_b``, ``flush_stage1``, ``flush_flow`` (qctl)
      - 4, 3 -end
@@ -201,14 +266,12 @@ in the section ``MULTICYCLE CHECKS`` of the unit that owns it.
        ``phase`` was 3. ``fsr_qctl``: ``en_a``, ``en_b`` stable unless
        ``phase`` was 3, and ``flush_stage1`` set only after a ``phase = 3``
        cycle
-   * - config agent rate port ``rate_ce``, ``rate_we``, ``rate_page``,
-       ``rate_addr``, ``rate_wdata`` (``clk_core``) to the rate RAM pins
-       (``clk_div4``)
-     - 4, 3 -start
-     - ``div4_last``. The registers load only on ``rate_start`` and
-       ``rate_end``, both in a ``div4_last`` cycle, and hold until the next
-       ``clk_div4`` edge, where the RAM takes them.
-     - ``fsr_ahb``: the rate port stable unless ``div4_last`` was high
+     - increment_write_in_phase_two (the refill's increments only)
+
+The faults do not reach every assertion. The check of ``read_wait2`` against
+``div2_last`` in ``fsr_buffer``, the checks of ``en_a``, ``en_b`` and
+``flush_stage1`` in ``fsr_qctl``, and the check of ``res_*`` in ``fsr_refill``
+have no fault of their own.
 
 Paths between ``hclk`` and ``clk_core`` are a request and acknowledge
 handshake through two-flop synchronizers, with data held while the request is
@@ -238,11 +301,26 @@ Every figure resting on them is an estimate.
 Power and IR drop
 -----------------
 
+Power and drop of run f4 come from sign-off's ``power`` and ``ir`` checks on
+the final netlist with its extracted wires, with the activity of the bench's
+sustained workload at 1.0 GHz and TT. Both are estimates, because the macros'
+power comes only from their Liberty and the estimates in the limits.
+
+==================== ==========
+item                 value
+==================== ==========
+total power          67.8 mW
+macros               37.8 mW
+clock network        10.3 mW
+leakage              1.8 mW
+static IR drop       9.8 mV (1.40% of 0.7 V)
+==================== ==========
+
 The block is held to a static IR drop of 3% of the supply (21 mV at 0.7 V)
 from its own supply pins to its cells, with every M6 strap fed along its
-length. The figure has not been measured yet. A
-chip's drops add across levels, so the top-level grid must deliver the supply
-at those straps within the chip budget less the block's 3%. The banks, which
-draw 10 mA each, stand in the middle of the block, so the top grid must reach
-the straps over the whole block and not only at its edges. The block's
-signals use M1 to M7, so the top grid lands on the M6 straps through M7.
+length (44 pin shapes for each of VDD and VSS). A chip's drops add across
+levels, so the top-level grid must deliver the supply at those straps within
+the chip budget less the block's 3%. The banks stand in the middle of the
+block, so the top grid must reach the straps over the whole block and not
+only at its edges. The block's signals use M1 to M7, so the top grid lands on
+the M6 straps through M7.
