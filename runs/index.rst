@@ -23,4 +23,5 @@ f1    ecd502d      GDS and sign-off groups        -14.3        -68.2        -12.
 f2    4ff5a4f      ECO, make signoff, clean       +8.5         0            +5.0 (FF) 0        0         8,894      `f2 <f2_clean_signoff.rst>`_
 f3    c7e075b      sign-off FAIL, slew            +7.3         0            +7.9 (FF) 0        0         8,787      `f3 <f3_eco_by_corner.rst>`_
 f4    bb7920f      whole sign-off, PASS           +7.5         0            +7.9 (FF) 0        0         8,790      `f4 <f4_closure.rst>`_
+r1    aeeab3e      release 1.0, sign-off PASS     +7.5         0            +7.9 (FF) 0        0         8,790      `r1 <r1_release.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================

@@ -25,6 +25,18 @@ project's scripts (clock report at SS and FF, scan shift, four-state
 simulation, floorplan and scan check, SLVT share) passed in the same run. The
 record is runs/f4_closure.rst.
 
+**Release 1.0 is commit aeeab3e.** `make signoff SIGNOFF_ARGS=--release` on
+a clean checkout of it, with the locked limits beside it, printed
+
+    SIGNOFF PASS fsr: 31 passed; not applicable: antenna, rebuilt, levels
+
+and its scripts and `make handoff` passed (run r1, runs/r1_release.rst). The
+commits after f4 changed only documents, so r1 judged f4's build. The views
+for chip integration, the measured insertion, skew and crossing skew, and the
+multicycle list with the fault that covers each exception are in
+doc/integration.rst. Worst crossing skew between clk_core and a divided clock
+is 59.1 ps at SS and 52.8 ps at FF (run f4), against 80 ps.
+
 **RTL freeze** is declared at commit 34c6213. Since then the RTL changed only
 in its simulation assertions (armed after the first reset), which synthesis
 does not read.
