@@ -100,6 +100,35 @@ crossing skew 59.1 ps. At FF the worst crossing skew is 52.8 ps. Power is
 SRAM macros' figures. The frozen check counted 74 cells added and 2 resized
 since route.odb, as the ECO's own count gives.
 
+Tests behind the faults and the assertions
+------------------------------------------
+
+The six faults of signoff/fsr.toml each turned a passing item into a failing
+one in this run. Outside sign-off, each multicycle patch was run through all
+12 bench runs from a zero start, and the assertion of its own exception was
+the first error in every run:
+
+================================ =================================== ==========================
+fault                            exception                           assertion that fired
+================================ =================================== ==========================
+write_row_without_div2_last      write row, clk_core to clk_div2     ``fsr_buffer``, write_data
+read_capture_one_cycle_early     read capture, clk_div2 to clk_core  ``fsr_buffer``, rd_row_data
+fill_snapshot_in_phase_one       fill snapshot, clk_core to clk_div4 ``fsr_qctl``, fill_snap
+rate_port_without_div4_last      rate RAM port, clk_core to clk_div4 ``fsr_ahb``, rate port
+increment_write_in_phase_two     scheduler results, to clk_core      ``fsr_refill``, inc_a, inc_b
+================================ =================================== ==========================
+
+With assertions off (``+verilator+noassert``) the fill snapshot, rate port and
+increment faults pass all 12 runs, so only the assertions catch them.
+``slvt_share`` swaps logic cells of the final database to their SLVT twins of
+the same footprint until 40% are SLVT (tests/cases/slvt_swap.tcl), and
+scripts/check_flavours.tcl then fails with ``FAILED  SLVT 40.0%``.
+
+The armed assertions were also run from random and all-ones starts in
+Verilator (``+verilator+rand+reset+2`` with seeds 11 to 13, and
+``+verilator+rand+reset+1``): all 48 runs passed. The earlier form, disabled
+only by the synchronized reset, failed three of those starts within 2 ns.
+
 ``make handoff`` then ran on the same build. Both hand-off SDCs, written by
 the tool, read back against the hand-off netlist in a fresh OpenSTA session
 with every object found. Mutants were drawn with the default seed only.
