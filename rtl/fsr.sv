@@ -89,6 +89,7 @@ module fsr #(
   ) u_unpack (
     .clk_core    (clk_core),
     .rst         (rst),
+    .scan_en     (scan_en),
     .core_run    (core_run),
     .in_valid    (in_valid),
     .in_start    (in_start),
@@ -129,6 +130,7 @@ module fsr #(
   fsr_wgear u_wgear (
     .clk_core    (clk_core),
     .rst         (rst),
+    .scan_en     (scan_en),
     .hdr_valid   (hdr_valid),
     .hdr_flow    (hdr_flow),
     .hdr_rows    (hdr_rows),
@@ -207,6 +209,7 @@ module fsr #(
   ) u_qctl (
     .clk_core        (clk_core),
     .rst             (rst),
+    .scan_en         (scan_en),
     .phase           (phase),
     .page_valid      (page_valid),
     .page_act        (page_act),
@@ -261,6 +264,7 @@ module fsr #(
     .clk_core        (clk_core),
     .clk_div2        (clk_div2),
     .rst             (rst),
+    .scan_en         (scan_en),
     .phase           (phase),
     .wq_valid        (wq_valid),
     .wq_kind         (wq_kind),
@@ -302,6 +306,7 @@ module fsr #(
   ) u_sched (
     .clk_div4     (clk_div4),
     .rst          (rst),
+    .scan_en      (scan_en),
     .page_valid   (page_valid),
     .page_act     (page_act),
     .pend         (pend),
@@ -346,6 +351,7 @@ module fsr #(
   ) u_refill (
     .clk_core      (clk_core),
     .rst           (rst),
+    .scan_en       (scan_en),
     .core_run      (core_run),
     .phase         (phase),
     .eg_req_valid  (eg_req_valid),
@@ -410,6 +416,7 @@ module fsr #(
     .irq           (irq),
     .clk_core      (clk_core),
     .rst           (rst),
+    .scan_en       (scan_en),
     .core_run      (core_run),
     .phase         (phase),
     .page_valid    (page_valid),

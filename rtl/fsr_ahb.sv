@@ -23,6 +23,7 @@ module fsr_ahb #(
     // CORE CLOCK AND RESET
     input  logic        clk_core,
     input  logic        rst,
+    input  logic        scan_en,   // test enable of the clock gates
     input  logic        core_run,
     input  logic [1:0]  phase,
 

@@ -3,6 +3,7 @@ module fsr_buffer (
   input  logic         clk_core,
   input  logic         clk_div2,
   input  logic         rst,
+  input  logic         scan_en,   // test enable of the clock gates
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   phase,  // only bit 0 marks the clk_div2 phase
   /* verilator lint_on UNUSEDSIGNAL */

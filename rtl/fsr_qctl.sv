@@ -4,6 +4,7 @@ module fsr_qctl #(
 ) (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        scan_en,   // test enable of the clock gates
   input  logic [1:0]  phase,
 
   // PAGE STATE

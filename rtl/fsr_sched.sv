@@ -4,6 +4,7 @@ module fsr_sched #(
 ) (
   input  logic        clk_div4,
   input  logic        rst,
+  input  logic        scan_en,   // test enable of the clock gates
 
   // CORE PAGE STATE
   input  logic        page_valid,

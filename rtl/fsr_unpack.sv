@@ -4,6 +4,7 @@ module fsr_unpack #(
 ) (
   input  logic         clk_core,
   input  logic         rst,
+  input  logic         scan_en,   // test enable of the clock gates
   input  logic         core_run,
 
   // INGRESS PORT

@@ -2,6 +2,7 @@
 module fsr_wgear (
   input  logic         clk_core,
   input  logic         rst,
+  input  logic         scan_en,   // test enable of the clock gates
 
   // UNPACKER
   input  logic         hdr_valid,
