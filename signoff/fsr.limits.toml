@@ -82,10 +82,9 @@ figure = "bench_latency_cycles"
 min = 11
 max = 11
 
-# Outline at RTL freeze: 52% starting utilization in a core twice as tall as wide
+# Outline: no larger than release 1.0's; 52% starting utilization in a core twice as tall as wide
 [[goal]]
 figure = "die_area_um2"
-min = 28900
 max = 30100
 
 [[goal]]
