@@ -37,14 +37,17 @@ def main():
     start = time.time()
 
     # RTL WITHOUT CONCURRENT ASSERTIONS
-    # Icarus cannot parse the multicycle properties, so each single-line assert property
-    # is left out of a copy. They are checked in the Verilator runs of the testbench.
+    # Icarus cannot parse the multicycle properties, so each single-line assert property,
+    # labelled or not, is left out of a copy. They are checked in the Verilator runs of the testbench.
     copies = []
     removed = 0
     os.makedirs(os.path.join(work, "rtl"), exist_ok=True)
     for path in files:
         lines = open(path).readlines()
-        kept = [line for line in lines if not re.match(r"\s*assert property\s*\(.*\);\s*$", line)]
+        kept = [line for line in lines if not re.match(r"\s*(\w+\s*:\s*)?assert property\s*\(.*\);\s*$", line)]
+        for line in kept:
+            if "assert property" in line:
+                fail(f"an assertion in {path} spans several lines: {line.strip()}")
         removed += len(lines) - len(kept)
         copies.append(os.path.join(work, "rtl", os.path.basename(path)))
         with open(copies[-1], "w") as out:
