@@ -155,6 +155,7 @@ module fsr_ahb #(
     logic        data_write;
     logic [11:0] data_addr;
     logic        irq_enable_write;
+    logic        irq_enable_load;
     logic [7:0]  irq_enable;
     logic [7:0]  irq_enable_next;
     logic [31:0] read_data_next;
@@ -202,7 +203,8 @@ module fsr_ahb #(
     end
 
     // A read of IRQ_ENABLE right behind a write to it must see the new value.
-    assign irq_enable_next = ((bus_state == BUS_LAST) & irq_enable_write) ? ahb_hwdata[7:0] : irq_enable;
+    assign irq_enable_load = (bus_state == BUS_LAST) & irq_enable_write;
+    assign irq_enable_next = irq_enable_load ? ahb_hwdata[7:0] : irq_enable;
 
     always_comb begin
         read_data_next = 32'd0;
@@ -239,12 +241,22 @@ module fsr_ahb #(
         end
     end
 
-    always_ff @(posedge hclk) begin
+    // Address phase capture
+    logic gclk_address;
+
+    fsr_icg u_icg_address (
+        .clk     (hclk),
+        .en      (ahb_hreadyout | hrst),
+        .test_en (scan_en),
+        .gclk    (gclk_address)
+    );
+
+    always_ff @(posedge gclk_address) begin
         if (hrst) begin
             data_write <= 1'b0;
             data_addr <= 12'd0;
             irq_enable_write <= 1'b0;
-        end else if (ahb_hreadyout) begin
+        end else begin
             data_write <= ahb_hwrite;
             data_addr <= ahb_haddr;
             irq_enable_write <= transfer & format_ok & hit_irq_enable & ahb_hwrite;
@@ -252,12 +264,27 @@ module fsr_ahb #(
     end
 
     // INTERRUPT
-    always_ff @(posedge hclk) begin
+    logic gclk_irq_enable;
+
+    fsr_icg u_icg_irq_enable (
+        .clk     (hclk),
+        .en      (irq_enable_load | hrst),
+        .test_en (scan_en),
+        .gclk    (gclk_irq_enable)
+    );
+
+    always_ff @(posedge gclk_irq_enable) begin
         if (hrst) begin
             irq_enable <= 8'd0;
+        end else begin
+            irq_enable <= ahb_hwdata[7:0];
+        end
+    end
+
+    always_ff @(posedge hclk) begin
+        if (hrst) begin
             irq <= 1'b0;
         end else begin
-            irq_enable <= irq_enable_next;
             irq <= |(events_hclk & irq_enable);
         end
     end
@@ -300,13 +327,32 @@ module fsr_ahb #(
         end
     end
 
-    // Held while req is high, so no reset: a reset would move them under a request in flight.
-    always_ff @(posedge hclk) begin
-        if (issue) begin
-            command_addr <= data_addr;
-            command_write <= data_write;
-            command_wdata <= ahb_hwdata[27:0];
-        end
+    // Held while req is high, so no reset. Their gates take issue alone, because a reset in the
+    // enable would move the words under a request in flight.
+    logic gclk_command_addr;
+    logic gclk_command_wdata;
+
+    fsr_icg u_icg_command_addr (
+        .clk     (hclk),
+        .en      (issue),
+        .test_en (scan_en),
+        .gclk    (gclk_command_addr)
+    );
+
+    fsr_icg u_icg_command_wdata (
+        .clk     (hclk),
+        .en      (issue),
+        .test_en (scan_en),
+        .gclk    (gclk_command_wdata)
+    );
+
+    always_ff @(posedge gclk_command_addr) begin
+        command_addr <= data_addr;
+        command_write <= data_write;
+    end
+
+    always_ff @(posedge gclk_command_wdata) begin
+        command_wdata <= ahb_hwdata[27:0];
     end
 
     // AGENT HANDSHAKE
@@ -366,12 +412,31 @@ module fsr_ahb #(
     assign executing = agent_state == AGENT_EXECUTE;
     assign div4_last = phase == 2'd3;
 
-    always_ff @(posedge clk_core) begin
-        if (capture) begin
-            op_addr <= command_addr;
-            op_write <= command_write;
-            op_wdata <= command_wdata;
-        end
+    // Command capture, no reset
+    logic gclk_op_addr;
+    logic gclk_op_wdata;
+
+    fsr_icg u_icg_op_addr (
+        .clk     (clk_core),
+        .en      (capture),
+        .test_en (scan_en),
+        .gclk    (gclk_op_addr)
+    );
+
+    fsr_icg u_icg_op_wdata (
+        .clk     (clk_core),
+        .en      (capture),
+        .test_en (scan_en),
+        .gclk    (gclk_op_wdata)
+    );
+
+    always_ff @(posedge gclk_op_addr) begin
+        op_addr <= command_addr;
+        op_write <= command_write;
+    end
+
+    always_ff @(posedge gclk_op_wdata) begin
+        op_wdata <= command_wdata;
     end
 
     // ADDRESS DECODE
@@ -409,15 +474,25 @@ module fsr_ahb #(
     // PAGE ACCESS RULE
     logic page_busy_a;
     logic page_busy_b;
+    logic sched_busy_a_core;
+    logic sched_busy_b_core;
     logic cal_blocked;
     logic rate_blocked;
     logic switch_refused;
+
+    // The scheduler's busy flags change only at clk_div4 edges and are used only where div4_last
+    // is high, so a clk_core copy gives the same decision. It keeps the clk_div4 path out of the
+    // rate and result gate enables.
+    always_ff @(posedge clk_core) begin
+        sched_busy_a_core <= sched_busy_a;
+        sched_busy_b_core <= sched_busy_b;
+    end
 
     assign op_page = op_addr[8];
     assign page_busy_a = (page_valid & ~page_act) | (pend & ~pend_page);
     assign page_busy_b = (page_valid & page_act) | (pend & pend_page);
     assign cal_blocked = op_page ? page_busy_b : page_busy_a;
-    assign rate_blocked = op_page ? (page_busy_b | sched_busy_b) : (page_busy_a | sched_busy_a);
+    assign rate_blocked = op_page ? (page_busy_b | sched_busy_b_core) : (page_busy_a | sched_busy_a_core);
     assign switch_refused = pend | (page_valid & (page_act == op_wdata[1]));
 
     // CALENDAR PORT
@@ -446,12 +521,20 @@ module fsr_ahb #(
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (rate_start) begin
-            rate_page <= op_page;
-            rate_addr <= op_addr[7:2];
-            rate_wdata <= op_wdata;
-        end
+    // The address and data have no reset, so their gate takes rate_start alone.
+    logic gclk_rate;
+
+    fsr_icg u_icg_rate (
+        .clk     (clk_core),
+        .en      (rate_start),
+        .test_en (scan_en),
+        .gclk    (gclk_rate)
+    );
+
+    always_ff @(posedge gclk_rate) begin
+        rate_page <= op_page;
+        rate_addr <= op_addr[7:2];
+        rate_wdata <= op_wdata;
     end
 
     // FLOW STATUS
@@ -459,16 +542,27 @@ module fsr_ahb #(
 
     // EVENTS AND COUNTERS
     logic [7:0]  event_pulse;
+    logic        events_write;
     logic [7:0]  events_clear;
+    logic        gclk_events;
     logic [5:0]  counter_clear;
     logic [5:0][15:0] counter;
+    logic [5:0][15:0] counter_next;
     logic [15:0] counter_selected;
 
     assign event_pulse = {ev_ovr, ev_pos, ev_rderr, ev_cut, ev_par, ev_hdr, ev_drop, ev_switch};
-    assign events_clear = (executing & (operation == OP_EVENTS) & op_write) ? op_wdata[7:0] : 8'd0;
+    assign events_write = executing & (operation == OP_EVENTS) & op_write;
+    assign events_clear = events_write ? op_wdata[7:0] : 8'd0;
+
+    fsr_icg u_icg_events (
+        .clk     (clk_core),
+        .en      ((|event_pulse) | events_write | rst),
+        .test_en (scan_en),
+        .gclk    (gclk_events)
+    );
 
     // An event in the cycle of its clear is kept, so none is lost.
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge gclk_events) begin
         if (rst) begin
             events <= 8'd0;
         end else begin
@@ -477,15 +571,31 @@ module fsr_ahb #(
     end
 
     for (genvar index = 0; index < 6; index++) begin : g_counter
+        logic gclk_counter;
+
         assign counter_clear[index] = executing & (operation == OP_COUNT) & op_write & (op_addr[4:2] == 3'(index));
 
-        always_ff @(posedge clk_core) begin
+        // A saturated counter adds 0, so the gate enable needs no compare.
+        always_comb begin
+            if (counter_clear[index]) begin
+                counter_next[index] = {15'd0, event_pulse[index + 1]};
+            end else begin
+                counter_next[index] = counter[index] + 16'(counter[index] != 16'hFFFF);
+            end
+        end
+
+        fsr_icg u_icg_counter (
+            .clk     (clk_core),
+            .en      (counter_clear[index] | event_pulse[index + 1] | rst),
+            .test_en (scan_en),
+            .gclk    (gclk_counter)
+        );
+
+        always_ff @(posedge gclk_counter) begin
             if (rst) begin
                 counter[index] <= 16'd0;
-            end else if (counter_clear[index]) begin
-                counter[index] <= {15'd0, event_pulse[index + 1]};
-            end else if (event_pulse[index + 1] & (counter[index] != 16'hFFFF)) begin
-                counter[index] <= counter[index] + 16'd1;
+            end else begin
+                counter[index] <= counter_next[index];
             end
         end
     end
@@ -578,12 +688,21 @@ module fsr_ahb #(
         endcase
     end
 
-    // Held while ack is high, so no reset.
-    always_ff @(posedge clk_core) begin
-        if (result_valid) begin
-            agent_rdata <= result_data;
-            agent_err <= result_error;
-        end
+    // Held while ack is high, so no reset, and the gate takes result_valid alone. With the reset in
+    // its enable, a core reset under a raised ack would load data 0 without the error one edge
+    // before AGENT_ARM sets it, and the access could complete OKAY.
+    logic gclk_result;
+
+    fsr_icg u_icg_result (
+        .clk     (clk_core),
+        .en      (result_valid),
+        .test_en (scan_en),
+        .gclk    (gclk_result)
+    );
+
+    always_ff @(posedge gclk_result) begin
+        agent_rdata <= result_data;
+        agent_err <= result_error;
     end
 
     // AGENT SEQUENCE
@@ -690,7 +809,7 @@ module fsr_ahb #(
 
     // MULTICYCLE CHECK
     // The rate port changes only at clk_div4 edges, so the rate RAM pins hold for a whole period.
-    assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
+    rate_port_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
     `endif
 
 endmodule

@@ -76,17 +76,52 @@ module fsr_buffer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (wq_pop) begin
-      write_kind <= wq_kind;
-      write_flow <= wq_flow;
-      write_rows <= wq_rows;
-      write_last <= wq_last;
-      write_ok <= wq_ok;
-      write_word <= wq_data[255:0];
-      write_sync <= wq_data[263:256];
-      write_par <= wq_data[283:268];
+  // WRITE ROW GATES
+  // The row has no reset, so its gates take wq_pop alone. Each half payload lane has its own
+  // gate along the bank column.
+  for (genvar cluster = 0; cluster < 8; cluster++) begin : g_write_lane
+    logic gclk;
+
+    fsr_icg u_icg_write (
+      .clk     (clk_core),
+      .en      (wq_pop),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      write_word[32 * cluster +: 32] <= wq_data[32 * cluster +: 32];
     end
+  end
+
+  logic gclk_write_side;
+  logic gclk_write_control;
+
+  fsr_icg u_icg_write_side (
+    .clk     (clk_core),
+    .en      (wq_pop),
+    .test_en (scan_en),
+    .gclk    (gclk_write_side)
+  );
+
+  always_ff @(posedge gclk_write_side) begin
+    write_sync <= wq_data[263:256];
+    write_par <= wq_data[283:268];
+  end
+
+  fsr_icg u_icg_write_control (
+    .clk     (clk_core),
+    .en      (wq_pop),
+    .test_en (scan_en),
+    .gclk    (gclk_write_control)
+  );
+
+  always_ff @(posedge gclk_write_control) begin
+    write_kind <= wq_kind;
+    write_flow <= wq_flow;
+    write_rows <= wq_rows;
+    write_last <= wq_last;
+    write_ok <= wq_ok;
   end
 
   // The side word's flow is the stage's own and its lane-valid bits are constant, so
@@ -247,9 +282,39 @@ module fsr_buffer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (read_wait2) begin
-      rd_row_data <= read_bank ? bank1_rdata : bank0_rdata;
+  // READ CAPTURE GATES
+  // The capture has no reset, so its gates take read_wait2 alone.
+  logic [289:0] capture_data;
+
+  assign capture_data = read_bank ? bank1_rdata : bank0_rdata;
+
+  for (genvar cluster = 0; cluster < 8; cluster++) begin : g_capture_lane
+    logic gclk;
+
+    fsr_icg u_icg_capture (
+      .clk     (clk_core),
+      .en      (read_wait2),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      rd_row_data[32 * cluster +: 32] <= capture_data[32 * cluster +: 32];
+    end
+  end
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_capture_side
+    logic gclk;
+
+    fsr_icg u_icg_capture (
+      .clk     (clk_core),
+      .en      (read_wait2),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      rd_row_data[256 + 17 * cluster +: 17] <= capture_data[256 + 17 * cluster +: 17];
     end
   end
 
@@ -268,9 +333,9 @@ module fsr_buffer (
   // MULTICYCLE CHECKS
   // The write row changes only at clk_div2 edges, so wd_in holds for a whole clk_div2 period.
   // The capture loads at the clk_div2 edge after its read's macro edge, before the macro output moves.
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div2_last) |-> $stable(write_data));
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) read_wait2 |-> div2_last);
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(read_wait2) |-> $stable(rd_row_data));
+  write_row_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div2_last) |-> $stable(write_data));
+  read_wait2_on_div2_last: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) read_wait2 |-> div2_last);
+  read_capture_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(read_wait2) |-> $stable(rd_row_data));
   `endif
 
 endmodule

@@ -63,6 +63,7 @@ module fsr_qctl #(
 
   localparam int SLOTS = 8;
   localparam int ROWS = 256;
+  localparam int PAIRS = (NUM_FLOWS + 1) / 2;
 
   function automatic logic in_range(input logic [5:0] flow);
     return {1'b0, flow} < 7'(NUM_FLOWS);
@@ -86,13 +87,15 @@ module fsr_qctl #(
   endfunction
 
   // PER-FLOW STATE
-  logic [2:0]           head [NUM_FLOWS];         // order list position of the oldest row
-  logic [3:0]           ccnt [NUM_FLOWS];         // committed rows
-  logic [3:0]           used [NUM_FLOWS];         // committed and reserved rows
-  logic [8:0]           order [NUM_FLOWS][SLOTS]; // {bank, row}
-  logic [NUM_FLOWS-1:0] en_a;
-  logic [NUM_FLOWS-1:0] en_b;
-  logic [NUM_FLOWS-1:0] en_active;
+  // Packed, so that synthesis keeps them as flops when each word and each pair of flows is
+  // written under its own clock gate.
+  logic [NUM_FLOWS-1:0][2:0]            head;   // order list position of the oldest row
+  logic [NUM_FLOWS-1:0][3:0]            ccnt;   // committed rows
+  logic [NUM_FLOWS-1:0][3:0]            used;   // committed and reserved rows
+  logic [NUM_FLOWS-1:0][SLOTS-1:0][8:0] order;  // {bank, row}
+  logic [NUM_FLOWS-1:0]                 en_a;
+  logic [NUM_FLOWS-1:0]                 en_b;
+  logic [NUM_FLOWS-1:0]                 en_active;
 
   assign en_active = page_act ? en_b : en_a;
 
@@ -107,18 +110,20 @@ module fsr_qctl #(
   // ORDER LIST PORT
   // One read port serves the refill and the release walker. The refill looks up in cycles with
   // look_valid, at most every second cycle, and the walker reads in the others.
-  logic       look_hit;
-  logic       walk_flush;
-  logic [5:0] walk_flow;
-  logic [2:0] walk_pos;
-  logic [5:0] port_flow;
-  logic [2:0] port_pos;
-  logic [8:0] port_entry;
-  logic [8:0] port_last;  // entry read in the previous cycle
+  logic                  look_hit;
+  logic                  walk_flush;
+  logic [5:0]            walk_flow;
+  logic [2:0]            walk_pos;
+  logic [5:0]            port_flow;
+  logic [2:0]            port_pos;
+  logic [SLOTS-1:0][8:0] port_list;   // order list of port_flow
+  logic [8:0]            port_entry;
+  logic [8:0]            port_last;   // entry read in the previous cycle
 
   assign port_flow = look_valid ? look_flow : walk_flow;
   assign port_pos = look_valid ? head[look_flow] : walk_pos;
-  assign port_entry = order[port_flow][port_pos];
+  assign port_list = order[port_flow];
+  assign port_entry = port_list[port_pos];
 
   assign look_hit = in_range(look_flow);
   assign look_nonempty = look_hit & (ccnt[look_flow] != 4'd0);
@@ -175,34 +180,62 @@ module fsr_qctl #(
   end
 
   // WRITE POSITION
-  // The write stage holds its flow for a whole clk_div2 period, and a pop or a flush keeps
-  // head plus ccnt, so the tail of that flow is looked up one cycle ahead.
-  logic [2:0] tail;
-  logic [2:0] alloc_pos;
-  logic       commit;
+  // The write stage holds its flow for a whole clk_div2 period, a pop or a flush keeps head
+  // plus ccnt, and wu changes only at clk_div2 edges, so the word that a write takes is
+  // decoded one cycle ahead. Only alloc_valid is then left in front of the order word gates.
+  logic [3:0]           alloc_ccnt;
+  logic [2:0]           alloc_pos;    // write position, one cycle ahead
+  logic [NUM_FLOWS-1:0] order_flow;   // decoded write flow
+  logic [SLOTS-1:0]     order_slot;   // decoded write position
+  logic                 commit;
 
-  always_ff @(posedge clk_core) begin
-    tail <= head[alloc_flow] + ccnt[alloc_flow][2:0];
-  end
-
-  assign alloc_pos = tail + {1'b0, wu};
+  assign alloc_ccnt = ccnt[alloc_flow];
+  assign alloc_pos = head[alloc_flow] + alloc_ccnt[2:0] + {1'b0, wu};
   assign commit = alloc_valid & alloc_last_ok;
 
   always_ff @(posedge clk_core) begin
-    if (alloc_valid) begin
-      order[alloc_flow][alloc_pos] <= {alloc_bank, alloc_row};
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      order_flow[f] <= alloc_flow == 6'(f);
+    end
+    for (int p = 0; p < SLOTS; p++) begin
+      order_slot[p] <= alloc_pos == 3'(p);
+    end
+  end
+
+  // ORDER LIST WORDS
+  for (genvar f = 0; f < NUM_FLOWS; f++) begin : g_order_flow
+    for (genvar p = 0; p < SLOTS; p++) begin : g_order_slot
+      logic gclk_order;
+
+      fsr_icg u_icg_order (
+        .clk     (clk_core),
+        .en      (alloc_valid & order_flow[f] & order_slot[p]),
+        .test_en (scan_en),
+        .gclk    (gclk_order)
+      );
+
+      always_ff @(posedge gclk_order) begin
+        order[f][p] <= {alloc_bank, alloc_row};
+      end
     end
   end
 
   // ROWS OF THE UNIT IN THE WRITE STAGE
   // A unit that fails has at most three rows written, and the walker frees them from here.
-  logic [8:0] unit_row [3];
+  logic [2:0][8:0] unit_row;
 
-  always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 3; i++) begin
-      if (alloc_valid && wu == 2'(i)) begin
-        unit_row[i] <= {alloc_bank, alloc_row};
-      end
+  for (genvar i = 0; i < 3; i++) begin : g_unit_row
+    logic gclk_unit_row;
+
+    fsr_icg u_icg_unit_row (
+      .clk     (clk_core),
+      .en      (alloc_valid & (wu == 2'(i))),
+      .test_en (scan_en),
+      .gclk    (gclk_unit_row)
+    );
+
+    always_ff @(posedge gclk_unit_row) begin
+      unit_row[i] <= {alloc_bank, alloc_row};
     end
   end
 
@@ -256,30 +289,49 @@ module fsr_qctl #(
   logic [NUM_FLOWS-1:0] flush_hit;
   logic [NUM_FLOWS-1:0] adm_hit;
   logic [NUM_FLOWS-1:0] rel_hit;
+  logic [NUM_FLOWS-1:0] flush_due;
+  logic [2*PAIRS-1:0]   count_load;
 
   always_comb begin
+    count_load = '0;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       pop_hit[f] = pop_valid & (pop_flow == 6'(f));
       commit_hit[f] = commit & (alloc_flow == 6'(f));
       flush_hit[f] = flush_go & (flush_flow == 6'(f));
       adm_hit[f] = adm_ok & (adm_done_flow == 6'(f));
       rel_hit[f] = rel_valid & (rel_flow == 6'(f));
+      flush_due[f] = flush_stage2 & (flush_flow == 6'(f));
+      count_load[f] = pop_hit[f] | commit_hit[f] | adm_hit[f] | rel_hit[f] | flush_due[f];
     end
   end
 
-  // A pop and a commit of one flow can meet in one cycle, and both take effect.
-  always_ff @(posedge clk_core) begin
-    if (rst) begin
-      for (int f = 0; f < NUM_FLOWS; f++) begin
-        head[f] <= 3'd0;
-        ccnt[f] <= 4'd0;
-        used[f] <= 4'd0;
-      end
-    end else begin
-      for (int f = 0; f < NUM_FLOWS; f++) begin
-        head[f] <= head[f] + 3'(pop_hit[f]) + (flush_hit[f] ? ccnt[f][2:0] : 3'd0);
-        ccnt[f] <= (flush_hit[f] ? 4'd0 : ccnt[f]) + (commit_hit[f] ? {1'b0, alloc_unit_rows} : 4'd0) - 4'(pop_hit[f]);
-        used[f] <= used[f] + (adm_hit[f] ? {1'b0, adm_done_rows} : 4'd0) - 4'(pop_hit[f]) - (rel_hit[f] ? {1'b0, rel_unit_rows} : 4'd0) - (flush_hit[f] ? ccnt[f] : 4'd0);
+  // One gate serves two flows. The updates below hold a flow that has no hit, so the gate can
+  // open on flush_stage2 instead of flush_go, which would add the en_active and ccnt
+  // selections to the enable path.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_count
+    logic gclk_count;
+
+    fsr_icg u_icg_count (
+      .clk     (clk_core),
+      .en      (rst | count_load[2 * p] | count_load[2 * p + 1]),
+      .test_en (scan_en),
+      .gclk    (gclk_count)
+    );
+
+    for (genvar k = 0; k < 2 && 2 * p + k < NUM_FLOWS; k++) begin : g_flow
+      localparam int F = 2 * p + k;
+
+      // A pop and a commit of one flow can meet in one cycle, and both take effect.
+      always_ff @(posedge gclk_count) begin
+        if (rst) begin
+          head[F] <= 3'd0;
+          ccnt[F] <= 4'd0;
+          used[F] <= 4'd0;
+        end else begin
+          head[F] <= head[F] + 3'(pop_hit[F]) + (flush_hit[F] ? ccnt[F][2:0] : 3'd0);
+          ccnt[F] <= (flush_hit[F] ? 4'd0 : ccnt[F]) + (commit_hit[F] ? {1'b0, alloc_unit_rows} : 4'd0) - 4'(pop_hit[F]);
+          used[F] <= used[F] + (adm_hit[F] ? {1'b0, adm_done_rows} : 4'd0) - 4'(pop_hit[F]) - (rel_hit[F] ? {1'b0, rel_unit_rows} : 4'd0) - (flush_hit[F] ? ccnt[F] : 4'd0);
+        end
       end
     end
   end
@@ -309,7 +361,17 @@ module fsr_qctl #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The gate opens on flush_stage2 and walk_active, which cover flush_go and walk_step.
+  logic gclk_walk;
+
+  fsr_icg u_icg_walk (
+    .clk     (clk_core),
+    .en      (rel_valid | flush_stage2 | walk_active),
+    .test_en (scan_en),
+    .gclk    (gclk_walk)
+  );
+
+  always_ff @(posedge gclk_walk) begin
     if (rel_valid) begin
       walk_flush <= 1'b0;
       walk_pos <= 3'd0;
@@ -356,27 +418,83 @@ module fsr_qctl #(
   assign walk0 = walk_free & !walk_entry[8];
   assign walk1 = walk_free & walk_entry[8];
 
-  always_ff @(posedge clk_core) begin
+  // Each gate covers 16 rows of one bank and opens when an alloc, a pop or a walker step
+  // hits one of them. The rows keep their own set and clear terms inside. An alloc opens
+  // the group of the bank's next_free row whichever bank it takes, to keep the write
+  // bank choice and the alloc_row multiplexer out of the enable path.
+  for (genvar g = 0; g < ROWS / 16; g++) begin : g_free
+    logic group_alloc0;
+    logic group_alloc1;
+    logic group_pop;
+    logic group_walk;
+    logic gclk_free0;
+    logic gclk_free1;
+
+    assign group_alloc0 = next_free0[7:4] == 4'(g);
+    assign group_alloc1 = next_free1[7:4] == 4'(g);
+    assign group_pop = port_last[7:4] == 4'(g);
+    assign group_walk = walk_entry[7:4] == 4'(g);
+
+    fsr_icg u_icg_free0 (
+      .clk     (clk_core),
+      .en      (rst | (alloc_valid & group_alloc0) | (pop0 & group_pop) | (walk0 & group_walk)),
+      .test_en (scan_en),
+      .gclk    (gclk_free0)
+    );
+
+    fsr_icg u_icg_free1 (
+      .clk     (clk_core),
+      .en      (rst | (alloc_valid & group_alloc1) | (pop1 & group_pop) | (walk1 & group_walk)),
+      .test_en (scan_en),
+      .gclk    (gclk_free1)
+    );
+
+    always_ff @(posedge gclk_free0) begin
+      if (rst) begin
+        free_map0[16 * g +: 16] <= '1;
+      end else begin
+        for (int r = 16 * g; r < 16 * g + 16; r++) begin
+          if (alloc0 && alloc_row == 8'(r)) begin
+            free_map0[r] <= 1'b0;
+          end
+          if ((pop0 && port_last[7:0] == 8'(r)) || (walk0 && walk_entry[7:0] == 8'(r))) begin
+            free_map0[r] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge gclk_free1) begin
+      if (rst) begin
+        free_map1[16 * g +: 16] <= '1;
+      end else begin
+        for (int r = 16 * g; r < 16 * g + 16; r++) begin
+          if (alloc1 && alloc_row == 8'(r)) begin
+            free_map1[r] <= 1'b0;
+          end
+          if ((pop1 && port_last[7:0] == 8'(r)) || (walk1 && walk_entry[7:0] == 8'(r))) begin
+            free_map1[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // FREE COUNTS
+  logic gclk_free_count;
+
+  fsr_icg u_icg_free_count (
+    .clk     (clk_core),
+    .en      (rst | alloc_valid | pop_valid | walk_free),
+    .test_en (scan_en),
+    .gclk    (gclk_free_count)
+  );
+
+  always_ff @(posedge gclk_free_count) begin
     if (rst) begin
-      free_map0 <= '1;
-      free_map1 <= '1;
       free0 <= 9'(ROWS);
       free1 <= 9'(ROWS);
     end else begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (alloc0 && alloc_row == 8'(r)) begin
-          free_map0[r] <= 1'b0;
-        end
-        if (alloc1 && alloc_row == 8'(r)) begin
-          free_map1[r] <= 1'b0;
-        end
-        if ((pop0 && port_last[7:0] == 8'(r)) || (walk0 && walk_entry[7:0] == 8'(r))) begin
-          free_map0[r] <= 1'b1;
-        end
-        if ((pop1 && port_last[7:0] == 8'(r)) || (walk1 && walk_entry[7:0] == 8'(r))) begin
-          free_map1[r] <= 1'b1;
-        end
-      end
       free0 <= free0 - 9'(alloc0) + 9'(pop0) + 9'(walk0);
       free1 <= free1 - 9'(alloc1) + 9'(pop1) + 9'(walk1);
     end
@@ -396,7 +514,16 @@ module fsr_qctl #(
   end
 
   // RESERVATION COUNT
-  always_ff @(posedge clk_core) begin
+  logic gclk_reserve;
+
+  fsr_icg u_icg_reserve (
+    .clk     (clk_core),
+    .en      (rst | adm_ok | alloc_valid | rel_valid),
+    .test_en (scan_en),
+    .gclk    (gclk_reserve)
+  );
+
+  always_ff @(posedge gclk_reserve) begin
     if (rst) begin
       unw <= 9'd0;
       wu <= 2'd0;
@@ -452,9 +579,9 @@ module fsr_qctl #(
   // MULTICYCLE CHECKS
   // fill_snap changes only at clk_div4 edges, and the scheduler's results are taken only in the
   // last clk_core cycle of a clk_div4 period.
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable(fill_snap));
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage1 |-> $past(phase == 2'd3));
+  fill_snap_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable(fill_snap));
+  enable_pages_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
+  flush_stage1_on_phase3: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage1 |-> $past(phase == 2'd3));
   `endif
 
 endmodule

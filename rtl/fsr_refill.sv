@@ -309,24 +309,17 @@ module fsr_refill #(
   assign pop_valid = grant;
   assign pop_flow = s3_flow;
 
-  // The state of a flow is written at t0+4 and read again at t0+5 at the earliest, so no bypass.
-  always_ff @(posedge clk_core) begin
-    if (rst) begin
-      acc <= '0;
-    end else begin
-      for (int f = 0; f < NUM_FLOWS; f++) begin
-        if (update && s3_flow == 6'(f)) begin
-          acc[f] <= s3_sum[15:0];
-        end
-      end
-    end
-  end
-
   // INCREMENT WRITE-BACK
-  // Results are written only in the last clk_core cycle of a clk_div4 period (multicycle 4 from the scheduler).
-  // The strobe comes from its own register because it fans out to every increment.
-  logic inc_strobe;
-  logic inc_write;
+  // Results are written only in the last clk_core cycle of a clk_div4 period (multicycle 4 from
+  // the scheduler). The strobe comes from its own register because it fans out to every flow.
+  logic       inc_strobe;
+  logic       result_valid;  // scheduler result flags and flow retimed into clk_core
+  logic       result_va;
+  logic       result_vb;
+  logic [5:0] result_flow;
+  logic       inc_write;
+  logic       write_a;
+  logic       write_b;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -336,16 +329,77 @@ module fsr_refill #(
     end
   end
 
-  assign inc_write = res_valid & inc_strobe;
-
+  // The increment gates take their enables from clk_core copies of the result flags and flow,
+  // so that no enable path starts at a clk_div4 register. The copies are one-period paths and
+  // have settled a cycle after the clk_div4 edge, well ahead of the strobe.
   always_ff @(posedge clk_core) begin
-    for (int f = 0; f < NUM_FLOWS; f++) begin
-      if (inc_write && res_va && res_flow == 6'(f)) begin
-        inc_a[f] <= res_inc_a;
+    result_valid <= res_valid;
+    result_va <= res_va;
+    result_vb <= res_vb;
+    result_flow <= res_flow;
+  end
+
+  assign inc_write = inc_strobe & result_valid;
+  assign write_a = inc_write & result_va;
+  assign write_b = inc_write & result_vb;
+
+  // PER-FLOW GATES
+  // The state of a flow is written at t0+4 and read again at t0+5 at the earliest, so no bypass.
+  // The increments have no reset, so their gates take the write strobes alone.
+  for (genvar f = 0; f < NUM_FLOWS; f++) begin : g_flow
+    logic flow_update;
+    logic flow_result;
+    logic acc_load;
+    logic inc_load_a;
+    logic inc_load_b;
+    logic gclk_acc;
+    logic gclk_inc_a;
+    logic gclk_inc_b;
+
+    assign flow_update = update & (s3_flow == 6'(f));
+    assign flow_result = result_flow == 6'(f);
+    assign acc_load = rst | flow_update;
+    assign inc_load_a = write_a & flow_result;
+    assign inc_load_b = write_b & flow_result;
+
+    // Accumulator
+    fsr_icg u_icg_acc (
+      .clk     (clk_core),
+      .en      (acc_load),
+      .test_en (scan_en),
+      .gclk    (gclk_acc)
+    );
+
+    always_ff @(posedge gclk_acc) begin
+      if (rst) begin
+        acc[f] <= '0;
+      end else begin
+        acc[f] <= s3_sum[15:0];
       end
-      if (inc_write && res_vb && res_flow == 6'(f)) begin
-        inc_b[f] <= res_inc_b;
-      end
+    end
+
+    // Page A increment
+    fsr_icg u_icg_inc_a (
+      .clk     (clk_core),
+      .en      (inc_load_a),
+      .test_en (scan_en),
+      .gclk    (gclk_inc_a)
+    );
+
+    always_ff @(posedge gclk_inc_a) begin
+      inc_a[f] <= res_inc_a;
+    end
+
+    // Page B increment
+    fsr_icg u_icg_inc_b (
+      .clk     (clk_core),
+      .en      (inc_load_b),
+      .test_en (scan_en),
+      .gclk    (gclk_inc_b)
+    );
+
+    always_ff @(posedge gclk_inc_b) begin
+      inc_b[f] <= res_inc_b;
     end
   end
 
@@ -361,11 +415,18 @@ module fsr_refill #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (grant) begin
-      rd_bank <= s3_bank;
-      rd_row <= s3_row;
-    end
+  logic gclk_read;
+
+  fsr_icg u_icg_read (
+    .clk     (clk_core),
+    .en      (grant),
+    .test_en (scan_en),
+    .gclk    (gclk_read)
+  );
+
+  always_ff @(posedge gclk_read) begin
+    rd_bank <= s3_bank;
+    rd_row <= s3_row;
   end
 
   // STAGES 4 TO 8, WAIT FOR THE ROW
@@ -448,9 +509,21 @@ module fsr_refill #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (s9_valid) begin
-      s10_block <= block;
+  // Three gates per lane of 66 bits, on s9_valid alone because the blocks have no reset.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_block_lane
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      logic gclk;
+
+      fsr_icg u_icg_block (
+        .clk     (clk_core),
+        .en      (s9_valid),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        s10_block[lane][22 * part +: 22] <= block[lane][22 * part +: 22];
+      end
     end
   end
 
@@ -507,8 +580,8 @@ module fsr_refill #(
   // MULTICYCLE CHECKS
   // The scheduler's results hold over the whole clk_div4 period, and the increments are written
   // only in its last clk_core cycle.
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable({res_valid, res_flow, res_inc_a, res_inc_b, res_va, res_vb}));
-  assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(inc_a) && $stable(inc_b)));
+  results_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable({res_valid, res_flow, res_inc_a, res_inc_b, res_va, res_vb}));
+  increments_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(inc_a) && $stable(inc_b)));
   `endif
 
 endmodule

@@ -172,23 +172,54 @@ module fsr_sched #(
       res_flow <= '0;
       res_va <= 1'b0;
       res_vb <= 1'b0;
-      res_inc_a <= '0;
-      res_inc_b <= '0;
-      res_en_a <= 1'b0;
-      res_en_b <= 1'b0;
     end else begin
       res_valid <= read_va | read_vb;
       res_flow <= read_flow;
       res_va <= read_va;
       res_vb <= read_vb;
-      if (read_va) begin
-        res_inc_a <= loop_filter(rate_a_rdata[22:0], fill_snap);
-        res_en_a <= rate_a_rdata[23];
-      end
-      if (read_vb) begin
-        res_inc_b <= loop_filter(rate_b_rdata[22:0], fill_snap);
-        res_en_b <= rate_b_rdata[23];
-      end
+    end
+  end
+
+  // PAGE RESULT GATES
+  logic gclk_res_a;
+  logic gclk_res_b;
+  logic res_load_a;
+  logic res_load_b;
+
+  assign res_load_a = rst | read_va;
+  assign res_load_b = rst | read_vb;
+
+  fsr_icg u_icg_res_a (
+    .clk     (clk_div4),
+    .en      (res_load_a),
+    .test_en (scan_en),
+    .gclk    (gclk_res_a)
+  );
+
+  always_ff @(posedge gclk_res_a) begin
+    if (rst) begin
+      res_inc_a <= '0;
+      res_en_a <= 1'b0;
+    end else begin
+      res_inc_a <= loop_filter(rate_a_rdata[22:0], fill_snap);
+      res_en_a <= rate_a_rdata[23];
+    end
+  end
+
+  fsr_icg u_icg_res_b (
+    .clk     (clk_div4),
+    .en      (res_load_b),
+    .test_en (scan_en),
+    .gclk    (gclk_res_b)
+  );
+
+  always_ff @(posedge gclk_res_b) begin
+    if (rst) begin
+      res_inc_b <= '0;
+      res_en_b <= 1'b0;
+    end else begin
+      res_inc_b <= loop_filter(rate_b_rdata[22:0], fill_snap);
+      res_en_b <= rate_b_rdata[23];
     end
   end
 

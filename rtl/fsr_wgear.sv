@@ -71,24 +71,60 @@ module fsr_wgear (
 
   always_ff @(posedge clk_core) begin
     if (hdr_valid) begin
-      unit_flow <= hdr_flow;
-      unit_rows <= hdr_rows;
-      unit_sync <= hdr_sync;
       unit_bad <= 1'b0;
       half <= 1'b0;
     end else if (word_valid) begin
       unit_bad <= unit_bad | word_bad;
       half <= !half;
-      if (half) begin
-        unit_sync <= {8'd0, unit_sync[31:8]};
-      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (word_valid && !half) begin
-      half_data <= word_data;
-      half_parity <= word_parity;
+  // UNIT HEADER
+  logic gclk_unit;
+  logic gclk_sync;
+
+  fsr_icg u_icg_unit (
+    .clk     (clk_core),
+    .en      (hdr_valid),
+    .test_en (scan_en),
+    .gclk    (gclk_unit)
+  );
+
+  always_ff @(posedge gclk_unit) begin
+    unit_flow <= hdr_flow;
+    unit_rows <= hdr_rows;
+  end
+
+  fsr_icg u_icg_sync (
+    .clk     (clk_core),
+    .en      (hdr_valid | (word_valid & half)),
+    .test_en (scan_en),
+    .gclk    (gclk_sync)
+  );
+
+  always_ff @(posedge gclk_sync) begin
+    if (hdr_valid) begin
+      unit_sync <= hdr_sync;
+    end else begin
+      unit_sync <= {8'd0, unit_sync[31:8]};
+    end
+  end
+
+  // FIRST WORD OF A ROW
+  // One gate for every two 16-bit lanes and their parity bits.
+  for (genvar l = 0; l < 4; l++) begin : g_half
+    logic gclk_half;
+
+    fsr_icg u_icg_half (
+      .clk     (clk_core),
+      .en      (word_valid & !half),
+      .test_en (scan_en),
+      .gclk    (gclk_half)
+    );
+
+    always_ff @(posedge gclk_half) begin
+      half_data[32 * l +: 32] <= word_data[32 * l +: 32];
+      half_parity[2 * l +: 2] <= word_parity[2 * l +: 2];
     end
   end
 
@@ -105,29 +141,75 @@ module fsr_wgear (
   assign entry_ok = !(unit_bad | word_bad);
 
   // WRITE QUEUE
-  logic               q_kind [DEPTH];
-  logic [5:0]         q_flow [DEPTH];
-  logic [2:0]         q_rows [DEPTH];
-  logic               q_last [DEPTH];
-  logic               q_ok [DEPTH];
-  logic [255:0]       q_word [DEPTH];   // second and first word of the row
-  logic [15:0]        q_par [DEPTH];    // parity of the second and the first word
-  logic [7:0]         q_sync [DEPTH];
-  logic [1:0]         write_ptr;
-  logic [1:0]         read_ptr;
-  logic [2:0]         count;
-  logic [2:0]         count_next;
+  // Packed, so that synthesis keeps them as flops when each entry is written under its own
+  // clock gates.
+  logic [DEPTH-1:0]          q_kind;
+  logic [DEPTH-1:0][5:0]     q_flow;
+  logic [DEPTH-1:0][2:0]     q_rows;
+  logic [DEPTH-1:0]          q_last;
+  logic [DEPTH-1:0]          q_ok;
+  logic [DEPTH-1:0][255:0]   q_word;   // second and first word of the row
+  logic [DEPTH-1:0][15:0]    q_par;    // parity of the second and the first word
+  logic [DEPTH-1:0][7:0]     q_sync;
+  logic [1:0]                write_ptr;
+  logic [1:0]                read_ptr;
+  logic [2:0]                count;
+  logic [2:0]                count_next;
+  logic [255:0]              push_word;
+  logic [15:0]               push_par;
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      q_kind[write_ptr] <= push_discard;
-      q_flow[write_ptr] <= unit_flow;
-      q_rows[write_ptr] <= unit_rows;
-      q_last[write_ptr] <= word_last;
-      q_ok[write_ptr] <= entry_ok;
-      q_word[write_ptr] <= {word_data, half_data};
-      q_par[write_ptr] <= {word_parity, half_parity};
-      q_sync[write_ptr] <= unit_sync[7:0];
+  assign push_word = {word_data, half_data};
+  assign push_par = {word_parity, half_parity};
+
+  // Each entry has eight gates of 32 word bits, one for the parity and one for the rest of
+  // the side word and the control bits, all on the same enable.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic load;
+    logic gclk_side;
+    logic gclk_par;
+
+    assign load = push & (write_ptr == 2'(e));
+
+    fsr_icg u_icg_side (
+      .clk     (clk_core),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (gclk_side)
+    );
+
+    always_ff @(posedge gclk_side) begin
+      q_kind[e] <= push_discard;
+      q_flow[e] <= unit_flow;
+      q_rows[e] <= unit_rows;
+      q_last[e] <= word_last;
+      q_ok[e] <= entry_ok;
+      q_sync[e] <= unit_sync[7:0];
+    end
+
+    fsr_icg u_icg_par (
+      .clk     (clk_core),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (gclk_par)
+    );
+
+    always_ff @(posedge gclk_par) begin
+      q_par[e] <= push_par;
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_word
+      logic gclk_word;
+
+      fsr_icg u_icg_word (
+        .clk     (clk_core),
+        .en      (load),
+        .test_en (scan_en),
+        .gclk    (gclk_word)
+      );
+
+      always_ff @(posedge gclk_word) begin
+        q_word[e][32 * c +: 32] <= push_word[32 * c +: 32];
+      end
     end
   end
 
