@@ -101,8 +101,54 @@ patch = "tests/cases/increment_write_in_phase_two.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/read_wait_off_div2_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/enable_write_in_phase_two.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/flush_stage_off_phase_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/scheduler_results_off_div4_edge.patch"
+fails = "bench"
+
+[[fault]]
 name = "slvt_share"
 build = "openroad -exit -no_init tests/cases/slvt_swap.tcl"
 command = "openroad -exit -no_init scripts/check_flavours.tcl"
 says = "FAILED  SLVT 40.0%"
 needs = ["build/pd/final.odb"]
+
+# Clock structure faults: one register gate's output cut from its sinks, one macro
+# moved behind a register gate, and one register gate's test enable tied low.
+[[fault]]
+name = "gate_output_cut"
+build = "sh tests/cases/cut_gate_output.tcl build/pd/final.odb build/pd/final.odb"
+command = "env CLOCK_CORNER=SS openroad -exit -no_init scripts/clock_report.tcl"
+says = "sinks are reached from no clock port"
+needs = ["build/pd/final.odb", "build/pd/final_SS.spef", "build/pd/lib/*.lib"]
+
+[[fault]]
+name = "macro_behind_gate"
+build = "sh tests/cases/macro_behind_gate.tcl build/pd/final.odb build/pd/final.odb"
+command = "openroad -exit -no_init scripts/check_macro_clocks.tcl"
+says = "MACRO CLOCKS FAIL 13 of 14"
+needs = ["build/pd/final.odb"]
+
+[[fault]]
+name = "gate_test_enable_low"
+build = "python3 tests/cases/gate_test_enable_low.py build/pd/final.v build/pd/final.v"
+command = "python3 scripts/scan_shift.py build/pd/final.v"
+says = "chains shift wrongly"
+needs = ["build/pd/final.v"]
+
+# A core reset under a raised acknowledge must never let an access complete OKAY with
+# the wrong result. The patch puts the reset into the enable of the agent's result gate.
+[[fault]]
+patch = "tests/cases/agent_result_reset.patch"
+command = "python3 scripts/reset_ack.py"
+says = "RESET ACK FAIL"
