@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan check-flavours picture clock-report scan-shift four-state signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan check-flavours check-macro-clocks gated-share reset-ack random-start picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -59,8 +59,11 @@ $(OUT)/place.stamp: $(OUT)/pdn.stamp FORCE
 	$(call stage,$(OPENROAD) flow/place.tcl,$< flow/place.tcl flow/scan_chains.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/place.odb)
 
 cts: $(OUT)/cts.stamp
-$(OUT)/cts_slow.stamp: $(OUT)/place.stamp FORCE
-	$(call stage,$(OPENROAD) flow/cts.tcl,$< flow/cts.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_slow.odb)
+$(OUT)/cts_tree.stamp: $(OUT)/place.stamp FORCE
+	$(call stage,$(OPENROAD) flow/cts.tcl,$< flow/cts.tcl flow/cts_common.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_tree.odb)
+
+$(OUT)/cts_slow.stamp: $(OUT)/cts_tree.stamp FORCE
+	$(call stage,$(OPENROAD) flow/cts_taps.tcl,$< flow/cts_taps.tcl flow/cts_common.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_slow.odb)
 
 $(OUT)/cts.stamp: $(OUT)/cts_slow.stamp FORCE
 	$(call stage,$(OPENROAD) flow/hold.tcl,$< flow/hold.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts.odb)
@@ -108,6 +111,18 @@ clock-report: final
 scan-shift: final
 	python3 scripts/scan_shift.py $(OUT)/final.v
 
+check-macro-clocks: final
+	$(OPENROAD) scripts/check_macro_clocks.tcl
+
+gated-share:
+	yosys -c scripts/gated_share.tcl
+
+reset-ack:
+	python3 scripts/reset_ack.py
+
+random-start:
+	python3 scripts/random_start.py
+
 four-state:
 	python3 scripts/four_state.py
 
@@ -119,6 +134,10 @@ signoff: final
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) check-macro-clocks || status=1; \
+	$(MAKE) gated-share || status=1; \
+	$(MAKE) reset-ack || status=1; \
+	$(MAKE) random-start || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/check_flavours.tcl || status=1; \
 	exit $$status
