@@ -5,7 +5,9 @@ The plan was reviewed before any design work, with only the requirements and
 the plan at hand, by working concrete cases through it. Rows R1 to R9 are the findings of that
 review. Rows S1 to S5 come from a second review of the queue, page and flow
 rules, and the plan and interface carry every fix. Rows T1 and T2 record two
-AHB reset cases settled while the RTL was written. Bench runs are named by
+AHB reset cases settled while the RTL was written. Rows G1 to G3 come from
+the review of the release 1.1 plan (register clock gating), which read the
+requirements, the whole plan and the released design. Bench runs are named by
 their ``+test=`` plusarg. Each multicycle exception has an assertion that its
 source holds over the window, in the unit that owns it.
 
@@ -168,3 +170,47 @@ source holds over the window, in the unit that owns it.
        are served 2 to 3 hclk cycles after the core domain runs.
      - ``test=core_reset`` (first access after a core reset in mid-traffic,
        ERROR only until the core is seen running)
+   * - G1
+     - The 1.0 tree script takes every clock gate's pin off the tree and
+       reconnects only the divider gates, so a register gate gets no clock.
+       Left to the tree builder, gated branches are balanced only coarsely:
+       ``clk_core`` skew rises from 48.6 to about 130 ps and the read capture
+       crossing to about +130 ps. A single-enable group of 264 to 292 flops
+       along the bank column cannot be one gate.
+     - serious
+     - The tree is built in two steps (flow/cts.tcl, flow/cts_taps.tcl).
+       Gates are sized by load and placed at their sinks' centroid, spread
+       gates get a buffered subtree, the builder works on the root nets, and
+       each gate is then tapped where its sinks meet the ungated register mean
+       of its clock. One gate drives 8 to 35 flops, and the write row and the
+       read capture have ten gates each.
+     - Clock report at SS and FF on the tree and final databases, with gated
+       sinks counted in the skew, crossing skew per direction and the slew on
+       every gated net. It fails when it finds fewer sinks than registers and
+       macro clock pins, seen with the fault ``gate_output_cut``.
+   * - G2
+     - The 1.0 rule hangs each macro on the net of its nearest register, now
+       mostly behind a gate. A calendar RAM behind an ``acc`` gate reads a
+       stale word at t0+2, and a rate RAM behind a result gate drops RATE_A
+       writes that were answered OKAY.
+     - serious
+     - Macros hang only on the net that feeds the leaf buffer of the nearest
+       ungated register.
+     - scripts/check_macro_clocks.tcl in ``make signoff`` (each of the 14
+       macro clock pins reaches its root through buffers and divider gates
+       only), seen failing with the fault ``macro_behind_gate``. Sign-off's
+       gate-level runs of every bench test on the final netlist.
+   * - G3
+     - With the reset in every gate's enable, groups that are deliberately not
+       reset load 0 at a core reset. A STATUS read whose acknowledge is up
+       then completes OKAY with data 0, and a refused CAL_A write completes
+       OKAY.
+     - serious
+     - Only a group that has a reset takes it into its gate's enable. The
+       agent's command and result words, the write row, queue entries, read
+       capture, rate port and ``inc`` sets keep their functional enable.
+     - ``make reset-ack`` (tb/fsr_reset_ack_tb.sv) sweeps ``rst_core_n``
+       across both accesses in 100 ps steps, 2,000 offsets each, and fails on
+       OKAY with a wrong result, seen failing with the fault
+       ``agent_result_reset``. ``make random-start`` runs the locked bench
+       from random and all-ones starts with the assertions armed.

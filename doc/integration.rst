@@ -100,6 +100,47 @@ Liberty arcs. The port budgets count from the mean clock arrival at the
 block's port registers, so the top level balances the demapper and shim
 registers against the Liberty view, not against the clock pin.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.1 every group of eight or more flops that share a load
+enable is clocked through an integrated clock gate of its own (``fsr_icg``,
+an ASAP7 ICG cell that latches its enable while the clock is low). There are
+686 register gates besides the two divider gates, and 9,378 of the 9,524 flops
+that load on an enable (98.5%) sit behind one (``make gated-share``). A gated
+flop is clocked only in the cycles in which it loads.
+
+========== ===== ============ ==========================================================
+unit       gates flops a gate groups
+========== ===== ============ ==========================================================
+u_qctl     446   9 to 22      order-list words, counters by flow pair, free maps by 16 rows
+u_refill   157   9 to 22      ``acc``, ``inc_a`` and ``inc_b`` by flow, egress blocks by lane
+u_wgear    46    9 to 34      write queue entries by word, row assembly by lane
+u_buffer   20    12 to 32     write row and read capture, two gates a lane
+u_ahb      15    8 to 35      register file, counters, command and result words, rate port
+u_sched    2     17           result sets of rate pages A and B
+========== ===== ============ ==========================================================
+
+- Test enable. Every gate has ``scan_en`` on its test enable, so scan shift
+  clocks every flop and capture uses the functional enables. In functional
+  mode ``scan_en`` must be held low, which the SDC states by case analysis.
+- Resets. A group that has a synchronous reset takes ``rst`` into its gate's
+  enable. Groups that are not reset (the AHB agent's command and result
+  words, the write row, queue entries, read capture, rate port and ``inc``
+  sets) keep their functional enable alone, so a core reset never reloads
+  them under a raised handshake.
+- Enables come from registers of the gate's own clock. Scheduler results are
+  registered in ``clk_core`` before they open the ``inc`` gates.
+- Each gate stands at the centroid of its sinks and is sized by its load
+  (LVT ICGx2 to ICGx5). A gate whose flops spread over more than 40 um has a
+  buffered subtree, and the others drive their flops directly.
+- The gates are tapped on the ungated tree of their own clock where their
+  sinks meet the mean arrival of that clock's ungated registers. The 14 macro
+  clock pins hang only on ungated nets (``make check-macro-clocks``).
+- Each gate's enable has its own setup and hold check against the gate's
+  clock pin, which arrives ahead of its flops. These checks are part of the
+  slack in every mode and corner.
+
 Measured clocks
 ~~~~~~~~~~~~~~~
 

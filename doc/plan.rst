@@ -81,24 +81,27 @@ Size
 ~~~~
 
 The specification's figure of about 47,000 cells was an estimate made before
-the design review. The planned size is corrected to the measured one at 48
+the design review. The planned size was corrected to the measured one at 48
 flows, 66,025 cells, which is the figure that sign-off's size check holds the
-netlist to. The flow's synthesis counts ABC's mapping with its buffers, before
-the scan swap and without the macros (build/pd/reports/synth_units.txt).
+netlist to. Release 1.1 gates the registers, which removes the feedback
+multiplexer ahead of every flop that loads on an enable, and the netlist
+fell to 40,958 cells. The flow's synthesis counts ABC's mapping with its
+buffers, before the scan swap and without the macros
+(build/pd/reports/synth_units.txt).
 
-=========== ======== ========= ==================================================
-unit        cells    area um2  what sets the size
-=========== ======== ========= ==================================================
-u_qctl      36,112   4,205.5   per-bank free-row maps, per-flow order lists and counters
-u_refill    14,706   2,009.9   two increment sets, per-flow accumulators
-u_wgear      7,773     958.6   row assembly and the write queue
-u_buffer     3,752     423.8   write row, read capture, bank requests
-u_ahb        2,020     246.1   register file and configuration agent
-u_unpack       923     134.9   unit framing and parity
-u_sched        705      80.4   calendar walk and loop filter
-u_clkgen        25       3.2   divider enables and gates
-total       66,025   8,062.9
-=========== ======== ========= ==================================================
+=========== ================ ================== ==================================================
+unit        cells 1.0 / 1.1  area um2 1.0 / 1.1 what sets the size
+=========== ================ ================== ==================================================
+u_qctl      36,112 / 24,930  4,205.5 / 3,405.8  per-bank free-row maps, per-flow order lists and counters
+u_refill    14,706 / 7,041   2,009.9 / 1,382.6  two increment sets, per-flow accumulators
+u_wgear      7,773 / 3,553     958.6 / 609.6    row assembly and the write queue
+u_buffer     3,752 / 2,220     423.8 / 286.5    write row, read capture, bank requests
+u_ahb        2,020 / 1,603     246.1 / 211.3    register file and configuration agent
+u_unpack       923 / 923       134.9 / 134.9    unit framing and parity
+u_sched        705 / 654        80.4 / 75.0     calendar walk and loop filter
+u_clkgen        25 / 25          3.2 / 3.2      divider enables and gates
+total       66,025 / 40,958  8,062.9 / 6,109.5
+=========== ================ ================== ==================================================
 
 Most of the growth is what the design review called for. Admission needs
 each bank alone to hold every reserved row not yet written, so the queue
@@ -355,8 +358,16 @@ The clock tree is built as follows:
   the bank channel. A buffer at the middle of the channel drives one buffer
   per macro row, and each of those drives the two macros that face each other
   across the channel.
-- Each gate is tapped on the clk_core tree net whose arrival lets its sinks
-  meet the mean clk_core register arrival.
+- Each divider gate is tapped on the clk_core tree net whose arrival lets its
+  sinks meet the mean clk_core register arrival.
+- Release 1.1 adds 686 register gates, which stay on the tree. Before the
+  tree is built, each is sized by its load (LVT ICGx2 to ICGx5) and placed at
+  the centroid of its sinks. The builder gets only the root nets and the
+  gated nets whose sinks spread over 40 um, so a compact gate drives its flops
+  directly. Each register gate is then tapped on the ungated tree of its own
+  clock where its sinks meet the mean arrival of that clock's ungated
+  registers, in three passes, and a move that does not bring the sinks nearer
+  is taken back. The macros hang only on ungated nets.
 - Each session loads one corner. With both loaded, a divided clock takes the
   slow corner's latency up to its gate at the fast corner too, which asks for
   hold repair that the fast corner alone does not need. The tree and setup
@@ -443,19 +454,22 @@ data macros                   8 x 16.72 x 42.00 um                        5,618 
 sideband macros               2 x 8.93 x 42.00 um                         750 um2
 calendar and rate macros      4 x 14.63 x 6.00 um                         351 um2
 macros                                                                    6,719 um2
-standard cells                48 flows, synthesized                       7,824 um2
-core area                     (7,824 + 6,719) / 0.52                      27,967 um2
-core                          W x 2W, W on two sites, 2W on row pairs     118.26 x 236.52 um
+standard cells                48 flows, synthesized, release 1.1          6,538 um2
+core area                     (6,538 + 6,719) / 0.52                      25,494 um2
+core                          W x 2W, W on two sites, 2W on row pairs     112.97 x 226.26 um
 bank column                   5 x 42 um + 4 x 0.96 um                     213.84 um tall
 bank pair                     2 x 16.72 + 20 um channel                   53.44 um wide
-side strips                   (118.26 - 53.44) / 2, east at least 32 um   32.41 um each
+side strips                   (112.97 - 53.44) / 2, east at least 32 um  32.0 east, 27.5 west
 ============================= =========================================== ==============
 
 The planned estimate was about 6,000 um2 of cells and a core of 111 x 222 um.
 The queue control state (order lists of 48 x 8 x 9 bits, two 256-bit free maps
 and their counters) and the second increment set made the cells grow to
-7,824 um2, so the core grew to 118.26 x 236.52 um at the same utilization. The
-die adds a 2.16 um margin on each side for the pins. The column stands on the
+7,824 um2, so the core grew to 118.26 x 236.52 um at the same utilization in
+release 1.0. The register gates of release 1.1 brought the cells down to
+6,538 um2 and the core to 112.97 x 226.26 um (die 117.29 x 230.58 um,
+27,044 um2, against 1.0's 29,522 um2). The die adds a 2.16 um margin on each
+side for the pins. The column stands on the
 bottom edge of the core and fits its height, so the banks need no split.
 
 Placement follows the data flow:

@@ -7,6 +7,23 @@ synth = "build/pd/synth.v"
 odb = "build/pd/final.odb"
 gds = "build/pd/final.gds"
 
+# RELEASE 1.1 GOALS
+# Register clock gating must cut the logic's power by 30% from release 1.0's 30.1 mW
+# (sign-off's power less the macros', same workload and corner), and bring the netlist
+# below release 1.0's 66,025 cells and 8,790.24 um2.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.0
+
+[[goal]]
+figure = "synth_cells"
+max = 66024
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8790.0
+
 # MODES
 [[mode]]
 name = "func"

@@ -114,9 +114,15 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
 its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`. It runs `signoff run signoff/fsr.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement (`make place`),
-`signoff run --early` on the placed database, and the floorplan and scan
-check (scripts/check_floorplan.tcl).
+lock,design,bench,mutants,coverage`, the reset sweep across an AHB
+acknowledge (`make reset-ack`), the gated share (`make gated-share`), the flow
+through placement (`make place`), `signoff run --early` on the placed
+database, and the floorplan and scan check (scripts/check_floorplan.tcl).
+
+Release 1.0 is rebuilt from its own commit: `git checkout aeeab3e` in a clean
+clone, then `make final` for its database and views, or `make signoff`. Its
+flow, RTL and constraints are complete at that commit. Beside today's locked
+files its `lock` check fails, because the die-area goal has changed since.
 
 | command | does |
 |---|---|
@@ -128,6 +134,10 @@ check (scripts/check_floorplan.tcl).
 | `make check-flavours` | SLVT share of the final database |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make four-state` | four-state simulation: no output unknown after reset |
+| `make check-macro-clocks` | each macro clock pin reaches its root through buffers and the divider gates only |
+| `make gated-share` | share of the flops that load on an enable clocked through a register gate |
+| `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write |
+| `make random-start` | the testbench from random and all-ones starts with the assertions armed |
 | `make signoff` | every stage to GDS, the whole sign-off, and the scripts above (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views in build/handoff, and each mode's tool-written SDC read back against the netlist |
 | `make picture` | the final layout pictures in doc/ |
