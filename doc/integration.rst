@@ -282,7 +282,8 @@ that assertion in every whole sign-off run.
        the macro edge of its read, which fixes the 11-cycle latency.
      - ``fsr_buffer``: ``read_wait2`` only in a ``div2_last`` cycle, and
        ``rd_row_data`` stable unless ``read_wait2`` was high
-     - read_capture_one_cycle_early
+     - read_capture_one_cycle_early (``read_capture_stable``),
+       read_wait_off_div2_last (``read_wait2_on_div2_last``, 6 of 12 runs)
    * - ``fill_snap`` (``clk_core``, qctl) to the scheduler (``clk_div4``)
      - 4, 3 -start
      - ``phase = 3``. The snapshot loads only at ``clk_div4`` edges and holds
@@ -307,12 +308,17 @@ that assertion in every whole sign-off run.
        ``phase`` was 3. ``fsr_qctl``: ``en_a``, ``en_b`` stable unless
        ``phase`` was 3, and ``flush_stage1`` set only after a ``phase = 3``
        cycle
-     - increment_write_in_phase_two (the refill's increments only)
+     - increment_write_in_phase_two (``increments_stable``),
+       scheduler_results_off_div4_edge (``results_stable``),
+       enable_write_in_phase_two (``enable_pages_stable``),
+       flush_stage_off_phase_three (``flush_stage1_on_phase3``)
 
-The faults do not reach every assertion. The check of ``read_wait2`` against
-``div2_last`` in ``fsr_buffer``, the checks of ``en_a``, ``en_b`` and
-``flush_stage1`` in ``fsr_qctl``, and the check of ``res_*`` in ``fsr_refill``
-have no fault of their own.
+Since release 1.1 each assertion has a label and every one is fired by a
+fault of its own (tests/cases/, run by sign-off's ``faults`` check). The
+``read_wait2`` fault fails 6 of the 12 bench runs, because the other runs
+never request a read off a ``div2_last`` cycle. In release 1.1 the gated
+groups at the end of these paths keep their exceptions, and each gate's
+enable is the exception's qualified enable.
 
 Paths between ``hclk`` and ``clk_core`` are a request and acknowledge
 handshake through two-flop synchronizers, with data held while the request is

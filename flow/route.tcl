@@ -19,6 +19,31 @@ file mkdir $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+# GATED NETS AS SIGNALS
+# The nets below the register gates are short clusters, and held to M4 to M7 like the
+# tree they crowded those layers over the macros: the first detailed routing pass of
+# the gated design took four times the CPU of release 1.0, with most new faults on M4
+# to M7. They are routed on the signal layers instead.
+set gated_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkgen/* [$inst getName]]} {
+    continue
+  }
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    $net setSigType SIGNAL
+    incr gated_nets
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isOutputSignal] && [string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts "nets below register gates routed as signals: $gated_nets"
+
 proc clock_slack {clock side} {
   set worst 0.0
   set total 0.0

@@ -24,4 +24,10 @@ f2    4ff5a4f      ECO, make signoff, clean       +8.5         0            +5.0
 f3    c7e075b      sign-off FAIL, slew            +7.3         0            +7.9 (FF) 0        0         8,787      `f3 <f3_eco_by_corner.rst>`_
 f4    bb7920f      whole sign-off, PASS           +7.5         0            +7.9 (FF) 0        0         8,790      `f4 <f4_closure.rst>`_
 r1    aeeab3e      release 1.0, sign-off PASS     +7.5         0            +7.9 (FF) 0        0         8,790      `r1 <r1_release.rst>`_
+c3    9bfbbd1      clock tree trials, gated RTL   n/a          n/a          n/a       n/a      n/a       6,110      `c3 <c3_gate_tree.rst>`_
+g1    9bfbbd1      detailed route, not finished   -4.5 (GRT)   -4.5 (GRT)   0 (GRT)   0        n/a       6,110      `g1 <g1_gated_route.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
+
+Runs c3 and g1 belong to release 1.1, which opens the RTL after the freeze for
+register clock gating alone, under the review of its plan (rows G1 to G3 of
+doc/design_review.rst).

@@ -9,10 +9,51 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of run f4 by unit (macros grey, qctl green, refill red, write
+Final layout of release 1.0 (run f4) by unit (macros grey, qctl green, refill red, write
 gearbox cyan, buffer orange, AHB unit brown, scheduler purple, unpacker
 blue), drawn by `make picture` from the final database. The routed metal is
 in doc/layout_routed.png.
+
+## Release 1.1: register clock gating (in progress, not signed off)
+
+Release 1.0 gated only the two divider clocks, and every register that loads
+on an enable kept a feedback multiplexer. Release 1.1 opens the RTL after the
+freeze for this one change, which its own design review covers (rows G1 to G3
+of doc/design_review.rst): 686 register gates (`fsr_icg`, test enable on
+`scan_en`) now clock 9,378 of the 9,524 flops that load on an enable (98.5%).
+Ports, latency, throughput and register contents are unchanged, and the
+locked testbench passes unchanged on the gated RTL.
+
+What stands (RTL of commit 9bfbbd1, figures from the runs named):
+
+- The locked bench passes all 12 runs (1.7271 blocks a cycle, latency 11),
+  and from random and all-ones starts with the assertions armed (48 of 48,
+  `make random-start`).
+- Synthesis gives 40,958 cells and 6,109.5 um2, against 66,025 and 8,062.9
+  in release 1.0. The floorplan script sized the core to 112.97 x 226.26 um
+  at 52% (die 27,044 um2, against 29,522).
+- Every multicycle assertion has a label and a fault of its own (nine
+  patches in tests/cases/). The reset sweep across an AHB acknowledge
+  (`make reset-ack`) passes and fails on the fault `agent_result_reset`.
+- The clock tree is built in two steps (flow/cts.tcl, flow/cts_taps.tcl).
+  At the tree stage, with wires estimated, `clk_core` insertion is 248 /
+  288 / 332 ps (min / mean / max) and skew 83.8 ps, over the 80 ps target
+  (runs/c3_gate_tree.rst). Crossing skew is at most 44.2 ps.
+- `signoff run --only lock,design,bench,mutants,coverage,size` passes on the
+  gated RTL, with four surviving mutants listed under Open.
+
+Not done in this release yet: run g1, which carries the gated design from
+that tree through routing, was still in detailed routing when this session
+ended (runs/g1_gated_route.rst). The first detailed routing pass of the gated
+design took 39 minutes against release 1.0's 10, with new faults on the clock
+layers M4 to M7. Routing the nets below the register gates as signals cut it
+to 27 minutes, and M4 still holds most of the new faults. No routed figure,
+power figure or sign-off verdict exists for release 1.1, so its power target
+(logic power at most 21.0 mW) and every routed target are unproven, and
+release 1.1 is not made. signoff/pending lists the two misses known so far.
+The table below is still release 1.0's.
+
+## Release 1.0
 
 **Sign-off passes.** `make signoff SIGNOFF_ARGS=--record` ran whole, with no
 `--only`, on a clean checkout of commit bb7920f with the locked limits beside
@@ -79,6 +120,23 @@ refill, which the design review called for.
 
 ## Open
 
+- Release 1.1 has no routed database, sign-off run or release yet (see
+  above). Clock skew at the tree stage is 83.8 ps against 80 ps.
+- Release 1.1 does not rebuild exactly, and neither did 1.0: two builds from
+  identical clock tree databases at 8 threads gave global-routing databases
+  that differ in 303 bytes (their DEF, routing guides and supply connections
+  are equal), and detailed routing diverges in its first iteration (3,436
+  against 3,432 violations at 30%). The cause inside the router is not found
+  and not fixed.
+- Mutants drawn on the gated RTL leave four survivors: `res_va` stuck at 1
+  (below), `inc_b` bit 0 of flow 25 inverted, the `inc_b` gate enable of flow
+  44 with its page-B write stuck at 0, and the `acc` gate enable of flow 11
+  with its update term stuck at 1. The last may change no output (the gate
+  then loads the value it holds), but no proof finished. The first three
+  want a test that runs page B with a changed rate on those flows. The bars
+  pass (all and control), and no better test exists yet.
+- The reset sweep crosses only long core resets, eight hclk phases and one
+  kind of refused write (to the active page), and never `hresetn`.
 - Mutants: `res_va` stuck at 1 (rtl/fsr_sched.sv, loop filter results)
   survives. It is read only by the `en_a` write in qctl and the `inc_a` write
   in the refill, both gated by `res_valid`. Stuck at 1, it adds writes only in
@@ -92,11 +150,9 @@ refill, which the design review called for.
   proof does not finish on it.
 - The multicycle assertions are also off for the first clk_core edge after
   every later reset, not only after the first one. That edge compares reset
-  values. The assertions carry no labels, so a failure is named by file and
-  line only.
-- The faults do not reach every multicycle assertion: the `read_wait2` check
-  in the buffer, the `en_a`, `en_b` and `flush_stage1` checks in qctl and the
-  `res_*` check in the refill have no fault of their own (doc/integration.rst).
+  values. Since release 1.1 every assertion has a label and a fault of its
+  own; the `read_wait2` fault fails 6 of the 12 bench runs, because the
+  others never request a read off a `div2_last` cycle.
 - The directed flush case in the `reassign` run relies on lowest-free-row
   allocation to make the lost row visible. A change of the allocation policy
   could weaken it without failing it.
