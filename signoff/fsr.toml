@@ -33,6 +33,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# EXTRA BENCH
+# Page B with every flow at its own odd rate, and invalid calendar entries that name a
+# live flow. The locked bench leaves the page-B increments of single flows and the
+# accumulator hold on an invalid entry unobserved.
+[[extra_bench]]
+top = "fsr_page_b_tb"
+files = ["model/fsr_model.sv", "tb/fsr_page_b_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 # MACROS
 # The kit's models OR each write into the old word, and fakeram7_64x28 has none.
 [[macro]]

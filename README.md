@@ -128,13 +128,14 @@ refill, which the design review called for.
   are equal), and detailed routing diverges in its first iteration (3,436
   against 3,432 violations at 30%). The cause inside the router is not found
   and not fixed.
-- Mutants drawn on the gated RTL leave four survivors: `res_va` stuck at 1
-  (below), `inc_b` bit 0 of flow 25 inverted, the `inc_b` gate enable of flow
-  44 with its page-B write stuck at 0, and the `acc` gate enable of flow 11
-  with its update term stuck at 1. The last may change no output (the gate
-  then loads the value it holds), but no proof finished. The first three
-  want a test that runs page B with a changed rate on those flows. The bars
-  pass (all and control), and no better test exists yet.
+- Mutants drawn on the gated RTL left three survivors beside `res_va`:
+  bit 0 of flow 25's page-B increment inverted, flow 44's page-B increment
+  never written, and flow 11's `acc` gate opened on any lookup of flow 11.
+  The last is real, because an invalid calendar entry naming flow 11 then
+  clears its accumulator. tb/fsr_page_b_tb.sv, an extra bench in
+  signoff/fsr.toml, catches all three (a mutant run on a copy left only
+  `res_va`). Sign-off runs extra benches for mutants and coverage but not at
+  a release, so a release draw can show them again.
 - The reset sweep crosses only long core resets, eight hclk phases and one
   kind of refused write (to the active page), and never `hresetn`.
 - Mutants: `res_va` stuck at 1 (rtl/fsr_sched.sv, loop filter results)
