@@ -39,8 +39,9 @@ What stands (RTL of commit 9bfbbd1, figures from the runs named):
   At the tree stage, with wires estimated, `clk_core` insertion is 248 /
   288 / 332 ps (min / mean / max) and skew 83.8 ps, over the 80 ps target
   (runs/c3_gate_tree.rst). Crossing skew is at most 44.2 ps.
-- `signoff run --only lock,design,bench,mutants,coverage,size` passes on the
-  gated RTL, with four surviving mutants listed under Open.
+- `signoff run --only lock,design,bench,mutants,coverage` passes on a clean
+  clone of commit eaebfb7 with the locked files beside it; `res_va` is the
+  one surviving mutant, as in release 1.0 (Open).
 
 Not done in this release yet: run g1, which carries the gated design from
 that tree through routing, was still in detailed routing when this session
