@@ -55,6 +55,11 @@ third less time, with 16,699 violations, but M4 still carries 354 spacing and
 yet looked at the map of where the M4 faults lie (over the macros, whose pins
 and obstructions are on M4, or at the gate taps on the tree).
 
+When the session ended the second attempt was in its third pass, at 40%
+with 3,235 violations (release 1.0 had 785 after its third pass). The route
+stage writes no database until it ends, so the next run starts again from the
+clock tree database.
+
 What was not run
 ----------------
 
