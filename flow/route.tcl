@@ -24,7 +24,12 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # tree they crowded those layers over the macros: the first detailed routing pass of
 # the gated design took four times the CPU of release 1.0, with most new faults on M4
 # to M7. They are routed on the signal layers instead.
+# The tree builder also gave 260 of them its non-default rule (double width and
+# spacing up to M7), which it means for the long nets of the tree; release 1.0 had it
+# on 20 nets. On these short nets it only costs tracks: with it taken off, the first
+# detailed routing pass took 14 minutes against more than 28 (run g1, record).
 set gated_nets 0
+set gated_rules 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkgen/* [$inst getName]]} {
     continue
@@ -33,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set net [lindex $nets $index]
     $net setSigType SIGNAL
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr gated_rules
+    }
     incr gated_nets
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
@@ -42,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "nets below register gates routed as signals: $gated_nets"
+puts "nets below register gates routed as signals: $gated_nets, non-default rule taken off $gated_rules"
 
 proc clock_slack {clock side} {
   set worst 0.0
