@@ -73,8 +73,11 @@ $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
 
 eco: $(OUT)/eco.stamp
-$(OUT)/eco_setup.stamp: $(OUT)/route.stamp FORCE
-	$(call stage,flow/eco.sh setup,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/timing_report.tcl flow/eco_setup.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_setup.odb)
+$(OUT)/eco_clock.stamp: $(OUT)/route.stamp FORCE
+	$(call stage,flow/eco.sh clock,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/timing_report.tcl flow/eco_clock.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_clock.odb)
+
+$(OUT)/eco_setup.stamp: $(OUT)/eco_clock.stamp FORCE
+	$(call stage,flow/eco.sh setup,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_setup.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_setup.odb)
 
 $(OUT)/eco.stamp: $(OUT)/eco_setup.stamp FORCE
 	$(call stage,flow/eco.sh hold,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco.odb)

@@ -1,11 +1,12 @@
 #!/bin/sh
 # One pass of the routed-database ECO: extraction, repair, and the detailed route of
-# the nets that the repair changed. Usage: flow/eco.sh setup|hold
+# the nets that the repair changed. Usage: flow/eco.sh clock|setup|hold
 set -eu
 pass=$1
 dir=${PD_DIR:-build/pd}
 case $pass in
-  setup) from=route to=eco_setup ;;
+  clock) from=route to=eco_clock ;;
+  setup) from=eco_clock to=eco_setup ;;
   hold) from=eco_setup to=eco ;;
   *) echo "unknown pass $pass"; exit 1 ;;
 esac
@@ -14,7 +15,7 @@ ECO_DB=$from openroad -exit -no_init flow/eco_spef.tcl
 
 # SLACK BEFORE THE ECO
 # Every mode at both corners, one session each, as sign-off will see them.
-if [ "$pass" = setup ]; then
+if [ "$pass" = clock ]; then
   for corner in SS FF; do
     for mode in func shift; do
       REPORT_DB=$dir/route.odb REPORT_SPEF=$dir/route.spef REPORT_CORNER=$corner REPORT_MODE=$mode \

@@ -3,19 +3,20 @@ source flow/eco_common.tcl
 set_thread_count 8
 
 # SETUP ECO ON THE ROUTED DATABASE
-# The tree and route stages repair on estimated wires. Setup is repaired here at the
+# It follows the clock taps of flow/eco_clock.tcl. The tree and route stages repair on
+# estimated wires. Setup is repaired here at the
 # slow corner alone, on the wires extracted from the routed database, and hold follows
 # at the fast corner in flow/eco_hold.tcl. Each corner has a session of its own,
 # because with both loaded a divided clock takes the slow latency up to its gate at
 # the fast corner too, and hold repair then answers misses that sign-off never sees.
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
-read_db $build_dir/route.odb
+read_db $build_dir/eco_clock.odb
 read_libraries SS
 source $platform/setRC.tcl
 set_dont_use [concat $dont_use_cells $flop_dont_use_cells]
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 file mkdir $build_dir/reports
-read_spef $build_dir/route.spef
+read_spef $build_dir/eco_clock.spef
 
 # The SDC follows the parasitics, since the port budgets take their reference register
 # from the clock arrivals as it is read. The scan enable stays free, as in the earlier
