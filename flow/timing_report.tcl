@@ -28,3 +28,26 @@ set handle [open $::env(REPORT_FILE) a]
 puts $handle [format "u_refill/req_pos hold WNS %8.1f ps at %s" [sta::time_sta_ui [$worst slack]] \
   [get_full_name [$worst pin]]]
 close $handle
+
+# RELEASE 1.0'S WORST PATH
+# From u_refill/s2_flow through the order-list read port to u_qctl/port_last, the worst
+# setup path of release 1.0 at SS (+7.3 ps), whose capture clock came 30 ps before its
+# launch. Its slack and the arrivals of its two clock pins, with the derates, are kept
+# for each release to compare.
+set from [get_pins -quiet u_refill/s2_flow*/CLK]
+set to [get_pins -quiet u_qctl/port_last*/D]
+if {[llength $from] == 0 || [llength $to] == 0} {
+  error "no u_refill/s2_flow or u_qctl/port_last register"
+}
+set path [lindex [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1] 0]
+if {$path eq ""} {
+  error "no timed path from u_refill/s2_flow to u_qctl/port_last"
+}
+set launch [get_pins [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+set capture [get_pins [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
+set handle [open $::env(REPORT_FILE) a]
+puts $handle [format "s2_flow to port_last setup WNS %8.1f ps, launch clock %.1f ps at %s, capture clock %.1f ps at %s" \
+  [sta::time_sta_ui [$path slack]] \
+  [get_property $launch arrival_max_rise] [get_full_name $launch] \
+  [get_property $capture arrival_min_rise] [get_full_name $capture]]
+close $handle
