@@ -183,7 +183,9 @@ source holds over the window, in the unit that owns it.
        gates get a buffered subtree, the builder works on the root nets, and
        each gate is then tapped where its sinks meet the ungated register mean
        of its clock. One gate drives 8 to 35 flops, and the write row and the
-       read capture have ten gates each.
+       read capture have ten gates each. On the routed database a clock tap
+       pass (flow/eco_clock.tcl) moves any gate or leaf whose sinks lie
+       outside a 70 ps window around the ``clk_core`` mean.
      - Clock report at SS and FF on the tree and final databases, with gated
        sinks counted in the skew, crossing skew per direction and the slew on
        every gated net. It fails when it finds fewer sinks than registers and

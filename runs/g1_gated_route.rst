@@ -1,5 +1,9 @@
-Run g1: the gated design through routing (not finished)
-=======================================================
+Run g1: the gated design through routing (stopped)
+==================================================
+
+Run g1 was stopped in detailed routing and never finished. Run g2
+(runs/g2_gated_signoff.rst) found the cause of its slow routing and carried
+the same clock tree database to sign-off.
 
 Run g1 builds release 1.1 from the RTL of commit 9bfbbd1 with the flow of
 commit 58a3af2 (and, from its second routing attempt, the route script of the
