@@ -185,7 +185,7 @@ files its `lock` check fails, because the die-area goal has changed since.
 | command | does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into build/pd |
-| `make final` | clock tree, routing, the routed-database ECO (setup at SS, hold at FF), final database, GDS, SPEF and Liberty views |
+| `make final` | clock tree, routing, the routed-database ECO (clock taps and setup at SS, hold at FF, a setup trim at SS), final database, GDS, SPEF and Liberty views |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make clock-report` | routed insertion delay and skew at SS and FF |
