@@ -7,9 +7,17 @@ set_thread_count 8
 # carry slow-corner setup paths. In run g2 it added 1,033 hold buffers, and one qctl
 # counter path (u_qctl/flush_flow to u_qctl/used) went from met to -2.2 ps of setup at
 # SS on the final wires. This pass repairs setup at SS once more, on the wires
-# extracted after the hold pass, and touches only paths within 4 ps of failing. It is
+# extracted after the hold pass, and touches only paths within 8 ps of failing. It is
 # the setup pass of flow/eco_setup.tcl without the slew repair, which the hold pass
 # has done. Hold at FF is judged again by the final timing report and sign-off.
+#
+# The repair only resizes and swaps threshold flavours. In its first form it also
+# swapped the inputs of a qctl AND4, and the slack it estimated on the old wires was
+# +10.1 ps, but the extracted wires after routing gave -1.8 ps at u_qctl/used[23]:
+# the parasitics read from eco.spef no longer match a swapped pin (STA-1651), so the
+# long branch of a 29-load net that now ends on the slower input was not seen. A
+# resized cell keeps its nets and their pins, so its estimate stands on the real wires.
+# The margin of 8 ps covers the new pin shapes of resized cells.
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
 read_db $build_dir/eco.odb
 read_libraries SS
@@ -32,7 +40,8 @@ take_snapshot
 file delete $build_dir/reports/eco_trim_cells.txt
 global_route -start_incremental
 set masters [cell_masters]
-repair_timing -setup -setup_margin 4 -repair_tns 100
+repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
 count_changes $build_dir/reports/eco_trim_cells.txt "repair_timing -setup at SS after the hold pass" $masters
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_trim_checks.rpt
 slack_table $build_dir/reports/eco_trim_repaired.txt
