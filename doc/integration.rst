@@ -6,8 +6,9 @@ chip. It sits between the demapper (west edge, across the ODU switch) and the
 FlexE shim (east edge), with its AHB-Lite port on the north edge and reset and
 test pins on the south edge. Since release 1.1 the core is 112.97 x 226.26 um,
 twice as tall as wide, and the die adds 2.16 um on each side for the pins
-(117.29 x 230.58 um; release 1.0 was 122.58 x 240.84 um). Pin sides and order
-are those of release 1.0.
+(117.29 x 230.58 um; release 1.0 was 122.58 x 240.84 um). The floorplan
+script is release 1.0's, so each port keeps its edge and its place in the
+order along that edge; the pins are spread evenly over the shorter edges.
 The block is built with 48 flows. Port behaviour and registers are specified
 in the interface document.
 

@@ -47,3 +47,6 @@ What we learned:
 
 The skew of 83.8 ps on the tree database is over the 80 ps target. It is
 judged again on the routed database in run g1, where the wires are extracted.
+On run g2's routed database, with extracted wires, the same tree measured
+77.1 ps, and the clock tap pass of the ECO brought it to 72.6 ps
+(runs/g2_gated_signoff.rst).
