@@ -75,3 +75,14 @@ launch). On g2's routed database it has +15.6 ps at SS, with its launch
 clock at 267.6 ps and its capture clock at 242.5 ps (with the OCV derates),
 and it is no longer the worst path. flow/timing_report.tcl reports it in
 every ECO and final timing session.
+
+ECO and final database
+----------------------
+
+The setup pass added 13 buffers (repair_design on the extracted wires), the
+hold pass at FF added 1,033 hold buffers, and the final database then had
+-2.2 ps of setup at SS at one endpoint (``u_qctl/used[23]``) and +2.4 ps of
+hold at FF. The setup trim that followed, its fault and its second form, the
+sign-off run and the repeatability of the whole build are in run g3
+(runs/g3_gated_rebuild.rst), which rebuilt this run exactly up to the hold
+pass.

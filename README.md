@@ -9,50 +9,70 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of release 1.0 (run f4) by unit (macros grey, qctl green, refill red, write
+Final layout of release 1.1 (run g3) by unit (macros grey, qctl green, refill red, write
 gearbox cyan, buffer orange, AHB unit brown, scheduler purple, unpacker
 blue), drawn by `make picture` from the final database. The routed metal is
-in doc/layout_routed.png.
+in doc/layout_routed.png. Copies are in runs/g3_layout_*.png.
 
-## Release 1.1: register clock gating (in progress, not signed off)
+## Release 1.1: register clock gating (not signed off)
 
 Release 1.0 gated only the two divider clocks, and every register that loads
 on an enable kept a feedback multiplexer. Release 1.1 opens the RTL after the
 freeze for this one change, which its own design review covers (rows G1 to G3
 of doc/design_review.rst): 686 register gates (`fsr_icg`, test enable on
-`scan_en`) now clock 9,378 of the 9,524 flops that load on an enable (98.5%).
-Ports, latency, throughput and register contents are unchanged, and the
-locked testbench passes unchanged on the gated RTL.
+`scan_en`, 8 to 35 flops each) now clock 9,378 of the 9,524 flops that load on
+an enable (98.5%). Ports, latency, throughput and register contents are
+unchanged, and the locked testbench passes unchanged on the gated RTL.
 
-What stands (RTL of commit 9bfbbd1, figures from the runs named):
+**Sign-off fails on one check.** `make signoff SIGNOFF_ARGS=--record`, whole,
+on a clean checkout of commit bb5b5d3 with the locked limits beside it (run
+g3, runs/g3_gated_rebuild.rst) printed
 
-- The locked bench passes all 12 runs (1.7271 blocks a cycle, latency 11),
-  and from random and all-ones starts with the assertions armed (48 of 48,
-  `make random-start`).
-- Synthesis gives 40,958 cells and 6,109.5 um2, against 66,025 and 8,062.9
-  in release 1.0. The floorplan script sized the core to 112.97 x 226.26 um
-  at 52% (die 27,044 um2, against 29,522).
-- Every multicycle assertion has a label and a fault of its own (nine
-  patches in tests/cases/). The reset sweep across an AHB acknowledge
-  (`make reset-ack`) passes and fails on the fault `agent_result_reset`.
-- The clock tree is built in two steps (flow/cts.tcl, flow/cts_taps.tcl).
-  At the tree stage, with wires estimated, `clk_core` insertion is 248 /
-  288 / 332 ps (min / mean / max) and skew 83.8 ps, over the 80 ps target
-  (runs/c3_gate_tree.rst). Crossing skew is at most 44.2 ps.
-- `signoff run --only lock,design,bench,mutants,coverage` passes on a clean
-  clone of commit eaebfb7 with the locked files beside it; `res_va` is the
-  one surviving mutant, as in release 1.0 (Open).
+    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, record
 
-Not done in this release yet: run g1, which carries the gated design from
-that tree through routing, was still in detailed routing when this session
-ended (runs/g1_gated_route.rst). The first detailed routing pass of the gated
-design took 39 minutes against release 1.0's 10, with new faults on the clock
-layers M4 to M7. Routing the nets below the register gates as signals cut it
-to 27 minutes, and M4 still holds most of the new faults. No routed figure,
-power figure or sign-off verdict exists for release 1.1, so its power target
-(logic power at most 21.0 mW) and every routed target are unproven, and
-release 1.1 is not made. signoff/pending lists the two misses known so far.
-The table below is still release 1.0's.
+The failing items are the clock slew at TT in both modes: 96.3 ps at
+`u_wgear/half_parity[2]`, with 79 of 10,638 clock pins over the
+specification's 60 ps, all below register gates. The project's clock report
+judged the gated nets only against the Liberty limit and passed them, so the
+miss was first seen here. It stands in signoff/pending. Every other check and
+every project script passed in that run, among them slack in both modes at
+SS, TT and FF, goals (logic power, cells, cell area), faults (14 of 14), the
+clock report at SS and FF, scan shift, the macro clock check, the reset sweep
+and the random-start runs. No release commit of 1.1 exists, and `make
+handoff` has not been run on it.
+
+| figure | 1.0 (run f4) | 1.1 (run g3) |
+|---|---|---|
+| synthesized cells | 66,025 | 40,958 |
+| placed cells, cell area | 60,785, 8,790 um2 | 51,871, 7,980 um2 |
+| die | 122.58 x 240.84 um, 29,522 um2 | 117.29 x 230.58 um, 27,044 um2 |
+| power, sustained workload | 67.8 mW | 51.8 mW |
+| macros | 37.8 mW | 37.8 mW |
+| clock network | 10.3 mW | 4.8 mW |
+| sequential | 13.4 mW | 3.6 mW |
+| combinational | 6.3 mW | 5.6 mW |
+| leakage (within the above) | 1.8 mW | 1.8 mW |
+| logic power (power less macros), goal at most 21.0 mW | 30.1 mW | 14.0 mW |
+| setup WNS func SS / TT / FF | +7.5 / +152.1 / +191.6 ps | +1.5 / +148.3 / +191.5 ps |
+| hold WNS func SS / TT / FF | +22.2 / +16.6 / +7.9 ps | +22.0 / +16.2 / +2.6 ps |
+| setup WNS shift SS / TT / FF | +5,804 / +6,006 / +6,114 ps | +5,833 / +6,062 / +6,185 ps |
+| hold WNS shift SS / TT / FF | +22.3 / +16.6 / +7.9 ps | +22.0 / +16.2 / +2.6 ps |
+| clk_core insertion at SS, min / mean / max | 214.8 / 236.0 / 263.4 ps | 230.8 / 267.9 / 302.9 ps |
+| skew at SS: clk_core, clk_div2, clk_div4 | 48.6, 30.9, 21.3 ps | 72.1, 15.8, 23.5 ps |
+| clk_core skew at FF | 40.2 ps | 57.4 ps |
+| worst crossing skew, SS / FF | 59.1 / 52.8 ps | 51.2 / 44.7 ps (clk_div4 to clk_core) |
+| clock slew at TT (sign-off) | pass | 96.3 ps, 79 pins over 60 ps (FAIL) |
+| gated share of enable-loaded flops | 0% | 98.5% |
+
+The 1.0 power by kind is that of a clean rebuild of release 1.0 with the same
+workload and corner; the 1.0 slack and clocks are run f4's.
+
+**Repeatability.** Two clean builds of the same commit at 8 threads (run g3)
+gave identical databases from the clock tree to the final database, netlist,
+LEF and both Liberty views; the GDS and SPEF differ only in their date stamps.
+The first stage that differs is placement, in the orientation of one cell
+left by `optimize_mirroring`, which the clock tree stage sets back. That cause
+is not fixed (Open). Release 1.1 rebuilds exactly from the clock tree on.
 
 ## Release 1.0
 
@@ -83,11 +103,12 @@ is 59.1 ps at SS and 52.8 ps at FF (run f4), against 80 ps.
 in its simulation assertions (armed after the first reset), which synthesis
 does not read.
 
-## Targets and results
+## Targets and results of release 1.0
 
 SS is 0.63 V and 100 C with 5% OCV, FF is used for hold. Every figure marked
 (est.) rests on the SRAM macros, whose Liberty is typical only and whose
-layout is an abstract. All figures are from run f4 (commit bb7920f).
+layout is an abstract. All figures are from run f4 (commit bb7920f), release
+1.0; release 1.1's figures are in its own table above.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -121,14 +142,17 @@ refill, which the design review called for.
 
 ## Open
 
-- Release 1.1 has no routed database, sign-off run or release yet (see
-  above). Clock skew at the tree stage is 83.8 ps against 80 ps.
-- Release 1.1 does not rebuild exactly, and neither did 1.0: two builds from
-  identical clock tree databases at 8 threads gave global-routing databases
-  that differ in 303 bytes (their DEF, routing guides and supply connections
-  are equal), and detailed routing diverges in its first iteration (3,436
-  against 3,432 violations at 30%). The cause inside the router is not found
-  and not fixed.
+- Release 1.1 is not signed off: clock slew at TT is 96.3 ps against 60 ps
+  at 79 register-gate sinks (signoff/pending). The next step is a slew repair
+  of the nets below the register gates (larger gates or a buffer under the
+  gate), as an ECO stage on the routed database, then the whole run again.
+  The project's clock report should also judge the gated nets against 60 ps
+  at TT. Setup at SS is +1.5 ps and hold at FF +2.6 ps, so such a repair must
+  be timed in both.
+- Placement is not repeatable in one cell's orientation (`optimize_mirroring`
+  in flow/place.tcl); every database from the clock tree on is. Not fixed.
+- doc/integration.rst still gives run f4's measured clock and crossing
+  tables; run g3's are in runs/g3_gated_rebuild.rst and the table above.
 - Mutants drawn on the gated RTL left three survivors beside `res_va`:
   bit 0 of flow 25's page-B increment inverted, flow 44's page-B increment
   never written, and flow 11's `acc` gate opened on any lookup of flow 11.
