@@ -72,7 +72,7 @@ route: $(OUT)/route.stamp
 $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
 
-eco: $(OUT)/eco_trim.stamp
+eco: $(OUT)/eco_slew_hold.stamp
 $(OUT)/eco_clock.stamp: $(OUT)/route.stamp FORCE
 	$(call stage,flow/eco.sh clock,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/timing_report.tcl flow/eco_clock.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_clock.odb)
 
@@ -85,8 +85,14 @@ $(OUT)/eco.stamp: $(OUT)/eco_setup.stamp FORCE
 $(OUT)/eco_trim.stamp: $(OUT)/eco.stamp FORCE
 	$(call stage,flow/eco_trim.sh,$< flow/eco_trim.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_trim.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_trim.odb)
 
+$(OUT)/eco_slew.stamp: $(OUT)/eco_trim.stamp FORCE
+	$(call stage,flow/eco_slew.sh,$< flow/eco_slew.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew.odb)
+
+$(OUT)/eco_slew_hold.stamp: $(OUT)/eco_slew.stamp FORCE
+	$(call stage,flow/eco_slew_hold.sh,$< flow/eco_slew_hold.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew_hold.odb)
+
 final: $(OUT)/views_FF.stamp
-$(OUT)/final.stamp: $(OUT)/eco_trim.stamp FORCE
+$(OUT)/final.stamp: $(OUT)/eco_slew_hold.stamp FORCE
 	$(call stage,$(OPENROAD) flow/final.tcl,$< flow/final.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/final.gds)
 
 # Each corner also gets the slack of both modes, as sign-off times them, for the ECO's record.
@@ -113,6 +119,7 @@ check-flavours: final
 clock-report: final
 	CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl
 	CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_CORNER=TT $(OPENROAD) scripts/clock_report.tcl
 
 scan-shift: final
 	python3 scripts/scan_shift.py $(OUT)/final.v

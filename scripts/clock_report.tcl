@@ -2,7 +2,9 @@ source flow/platform.tcl
 
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : ""}]
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/pd/final.odb"}]
-set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "build/pd/final_$corner.spef"}]
+# The typical corner reads the slow corner's file: both hold the same extracted wires.
+set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) :
+  "build/pd/final_[expr {$corner eq "TT" ? "SS" : $corner}].spef"}]
 set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/pd/reports/clock_$corner.txt"}]
 
 # A database built elsewhere is read with the Liberty views unpacked beside it.
@@ -100,12 +102,95 @@ proc arrival {pin} {
   return $value
 }
 
+# CLOCK SLEW AT THE TYPICAL CORNER
+# The specification limits clock slew to 60 ps at TT, on every register clock pin,
+# gated or not. The Liberty limits that the SS and FF reports judge lie far above it
+# (320 ps), so this corner has a session of its own with the kit's typical views, on
+# the same extracted wires (the kit has one set of extraction rules).
+set typical_slew_limit 60.0
+
+proc typical_libraries {} {
+  global platform
+  set files {}
+  foreach vt {R L SL} {
+    foreach view [list SEQ_${vt}VT_TT_nldm_220123 INVBUF_${vt}VT_TT_nldm_220122 \
+                    SIMPLE_${vt}VT_TT_nldm_211120 AO_${vt}VT_TT_nldm_211120 OA_${vt}VT_TT_nldm_211120] {
+      set file $platform/lib/NLDM/asap7sc7p5t_$view.lib
+      if {![file exists $file]} {
+        set file $file.gz
+      }
+      if {![file exists $file]} {
+        error "no typical view $view in the kit"
+      }
+      lappend files $file
+    }
+  }
+  return $files
+}
+
+proc measure_typical {} {
+  global database parasitics macro_libs typical_slew_limit
+  foreach file [list $database $parasitics] {
+    if {![file exists $file]} {
+      error "$file does not exist"
+    }
+  }
+  read_db $database
+  foreach file [concat [typical_libraries] $macro_libs] {
+    read_liberty $file
+  }
+  set ::clock_tree_built 1
+  read_spef $parasitics
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  say "Clock report at TT: register clock slew only"
+  say "database    $database"
+  say "parasitics  $parasitics"
+  set pins [all_registers -clock_pins]
+  if {[llength $pins] == 0} {
+    error "no register clock pin in the database"
+  }
+  set over {}
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set rise [sta::time_sta_ui [$vertex slew rise max]]
+    set fall [sta::time_sta_ui [$vertex slew fall max]]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "no slew at [get_full_name $pin]"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $typical_slew_limit} {
+      lappend over [list $slew [get_full_name $pin]]
+    }
+  }
+  say [format "%d register clock pins, worst slew %.1f ps at %s, limit %.1f ps" \
+    [llength $pins] $worst $worst_pin $typical_slew_limit]
+  if {[llength $over]} {
+    fail [format "%d register clock pins over %.1f ps at TT, worst %.1f ps at %s" \
+      [llength $over] $typical_slew_limit $worst $worst_pin]
+    record ""
+    record "REGISTER CLOCK PINS OVER THE LIMIT AT TT (ps)"
+    foreach item [lsort -real -decreasing -index 0 $over] {
+      record [format "%7.1f  %s" {*}$item]
+    }
+  }
+}
+
 proc measure {} {
   global corner database parasitics core_clock divided_clocks clocks
   global insertion_limit skew_limit crossing_limit platform macro_count libs macro_libs
 
+  if {$corner eq "TT"} {
+    return [measure_typical]
+  }
   if {$corner ni {SS FF}} {
-    error "CLOCK_CORNER must be SS or FF, not '$corner'"
+    error "CLOCK_CORNER must be SS, FF or TT, not '$corner'"
   }
   foreach file [list $database $parasitics] {
     if {$file ne "placement" && ![file exists $file]} {
