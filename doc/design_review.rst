@@ -185,11 +185,18 @@ source holds over the window, in the unit that owns it.
        of its clock. One gate drives 8 to 35 flops, and the write row and the
        read capture have ten gates each. On the routed database a clock tap
        pass (flow/eco_clock.tcl) moves any gate or leaf whose sinks lie
-       outside a 70 ps window around the ``clk_core`` mean.
+       outside a 70 ps window around the ``clk_core`` mean. After the setup
+       trim, a slew pass (flow/eco_slew.tcl) splits each register clock net
+       over 54 ps at TT: a copy of its gate or leaf buffer, on the same
+       inputs, drives the far cluster of its sinks. A hold pass at FF
+       (flow/eco_slew_hold.tcl) follows it.
      - Clock report at SS and FF on the tree and final databases, with gated
        sinks counted in the skew, crossing skew per direction and the slew on
        every gated net. It fails when it finds fewer sinks than registers and
-       macro clock pins, seen with the fault ``gate_output_cut``.
+       macro clock pins, seen with the fault ``gate_output_cut``. The clock
+       report at TT judges every register clock pin against the
+       specification's 60 ps; it failed on run g3's final database (79 pins,
+       worst 96.3 ps at ``u_wgear/half_parity[2]``), as sign-off did.
    * - G2
      - The 1.0 rule hangs each macro on the net of its nearest register, now
        mostly behind a gate. A calendar RAM behind an ``acc`` gate reads a

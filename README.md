@@ -209,10 +209,10 @@ files its `lock` check fails, because the die-area goal has changed since.
 | command | does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into build/pd |
-| `make final` | clock tree, routing, the routed-database ECO (clock taps and setup at SS, hold at FF, a setup trim at SS), final database, GDS, SPEF and Liberty views |
+| `make final` | clock tree, routing, the routed-database ECO (clock taps and setup at SS, hold at FF, a setup trim at SS, a clock slew split at TT with hold at FF after it), final database, GDS, SPEF and Liberty views |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make clock-report` | routed insertion delay and skew at SS and FF |
+| `make clock-report` | routed insertion delay, skew and gated-net slew at SS and FF, and every register clock pin's slew against 60 ps at TT |
 | `make check-flavours` | SLVT share of the final database |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make four-state` | four-state simulation: no output unknown after reset |
