@@ -147,21 +147,27 @@ u_sched    2     17           result sets of rate pages A and B
 Measured clocks
 ~~~~~~~~~~~~~~~
 
-Arrivals at the register clock pins of the final database of run f4, with
-extracted wires and without OCV derates (scripts/clock_report.tcl, one corner
-a session), in ps. The specification's limits are 350 ps of insertion on
-``clk_core``, 420 ps on the divided clocks and 80 ps of skew.
+Arrivals at the register clock pins of the final database of run g4
+(release 1.1), with extracted wires and without OCV derates
+(scripts/clock_report.tcl, one corner a session), in ps. The specification's
+limits are 350 ps of insertion on ``clk_core``, 420 ps on the divided clocks,
+80 ps of skew and 60 ps of clock slew at TT. Gated sinks are counted in their
+clock's skew.
 
-========== ===== ===================== ===================== ======= =======
-clock      sinks SS min / mean / max   FF min / mean / max   SS skew FF skew
-========== ===== ===================== ===================== ======= =======
-clk_core   10389 214.8 / 236.0 / 263.4 128.1 / 142.5 / 168.3 48.6    40.2
-clk_div2   10    201.7 / 218.6 / 232.6 113.5 / 129.9 / 143.2 30.9    29.7
-clk_div4   71    235.6 / 241.7 / 256.9 141.4 / 146.0 / 156.2 21.3    14.8
-hclk       124   85.9 / 90.6 / 94.4    53.2 / 58.6 / 61.8    8.4     8.6
-========== ===== ===================== ===================== ======= =======
+========== ===== ===== ===================== ===================== ======= =======
+clock      sinks gated SS min / mean / max   FF min / mean / max   SS skew FF skew
+========== ===== ===== ===================== ===================== ======= =======
+clk_core   10447 9277  230.9 / 267.9 / 305.1 134.2 / 160.6 / 192.7 74.2    58.5
+clk_div2   10    0     247.8 / 258.6 / 263.6 146.3 / 156.6 / 161.5 15.8    15.2
+clk_div4   71    34    239.7 / 249.0 / 268.2 138.6 / 142.7 / 158.8 28.4    20.3
+hclk       124   63    97.1 / 109.3 / 118.0  54.5 / 65.1 / 73.4    20.8    18.9
+========== ===== ===== ===================== ===================== ======= =======
 
-The ``clk_div2`` sinks are the ten bank macros.
+The ``clk_div2`` sinks are the ten bank macros. The worst register clock slew
+at TT is 53.5 ps (``u_wgear/q_word[692]``), from the same script's TT session
+and from sign-off's ``clocks`` check. The layout has 702 register gates: the
+RTL's 686 and 16 copies that the slew pass of the ECO made, each on its
+original's clock, enable and test enable nets.
 
 Skew at the crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,23 +177,25 @@ each direction, from the same run. The skew of a pair is its capture arrival
 minus its launch arrival, and the worst is the largest in magnitude, against
 the specification's 80 ps.
 
-=================== ====== ===== ====== ======= ===== ================================================================
+=================== ====== ===== ====== ======= ===== ===================================================================
 direction           corner pairs launch capture worst worst pair
-=================== ====== ===== ====== ======= ===== ================================================================
-clk_core > clk_div2 SS     802   233.7  218.2   -59.1 ``u_refill/rd_req`` > ``u_buffer/u_bank0_data2/u_ram``
-clk_div2 > clk_core SS     580   218.1  241.2   +52.9 ``u_buffer/u_bank0_data2/u_ram`` > ``u_buffer/rd_row_data[131]``
-clk_core > clk_div4 SS     312   238.4  245.4   +31.0 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_a[1]``
-clk_div4 > clk_core SS     15126 239.6  243.1   -24.7 ``u_sched/res_en_b`` > ``u_qctl/en_b[26]``
-clk_core > clk_div2 FF     802   142.4  129.5   -52.8 ``u_buffer/write_word[132]`` > ``u_buffer/u_bank0_data2/u_ram``
-clk_div2 > clk_core FF     580   129.5  148.9   +47.5 ``u_buffer/u_bank0_data2/u_ram`` > ``u_buffer/rd_row_data[131]``
-clk_core > clk_div4 FF     312   143.9  148.3   +22.6 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_a[1]``
-clk_div4 > clk_core FF     15126 144.5  146.9   -18.2 ``u_sched/res_en_b`` > ``u_qctl/en_b[26]``
-=================== ====== ===== ====== ======= ===== ================================================================
+=================== ====== ===== ====== ======= ===== ===================================================================
+clk_core > clk_div2 SS     802   269.0  258.2   -39.6 ``u_buffer/write_word[183]`` > ``u_buffer/u_bank0_data2/u_ram``
+clk_div2 > clk_core SS     580   258.1  276.6   +39.3 ``u_buffer/u_bank1_side/u_ram`` > ``u_buffer/rd_row_data[268]``
+clk_core > clk_div4 SS     314   271.0  253.4   -49.8 ``u_qctl/order[3164]`` > ``u_sched/res_inc_a[10]``
+clk_div4 > clk_core SS     2571  250.0  268.9   +51.2 ``u_sched/res_inc_a[3]`` > ``u_qctl/order[3020]``
+clk_core > clk_div2 FF     802   162.6  156.2   -29.5 ``u_buffer/write_word[183]`` > ``u_buffer/u_bank0_data2/u_ram``
+clk_div2 > clk_core FF     580   156.1  163.1   +29.5 ``u_buffer/u_bank1_side/u_ram`` > ``u_buffer/rd_row_data[268]``
+clk_core > clk_div4 FF     314   164.1  146.1   -44.0 ``u_qctl/order[3164]`` > ``u_sched/res_inc_a[10]``
+clk_div4 > clk_core FF     2571  143.3  159.4   +44.7 ``u_sched/res_inc_a[3]`` > ``u_qctl/order[3020]``
+=================== ====== ===== ====== ======= ===== ===================================================================
 
-The worst crossings are at the bank macros, whose clock pins sit on the
-``clk_div2`` branch and are reached before the ``clk_core`` registers around
-them. The macro arrival is taken at its clock pin, and the macro's own clock
-to output comes from its typical-only Liberty, so these pairs are estimates.
+The worst crossings are between the scheduler's result registers on
+``clk_div4`` and the qctl order lists behind their register gates, which are
+clocked later than the ``clk_div4`` registers. At the bank macros, whose clock
+pins sit on the ``clk_div2`` branch, the macro arrival is taken at its clock
+pin, and the macro's own clock to output comes from its typical-only Liberty,
+so those pairs are estimates.
 
 Resets
 ------
@@ -351,7 +359,7 @@ Every figure resting on them is an estimate.
 Power and IR drop
 -----------------
 
-Power and drop of run f4 come from sign-off's ``power`` and ``ir`` checks on
+Power and drop of run g4 (release 1.1) come from sign-off's ``power`` and ``ir`` checks on
 the final netlist with its extracted wires, with the activity of the bench's
 sustained workload at 1.0 GHz and TT. Both are estimates, because the macros'
 power comes only from their Liberty and the estimates in the limits.
@@ -359,11 +367,11 @@ power comes only from their Liberty and the estimates in the limits.
 ==================== ==========
 item                 value
 ==================== ==========
-total power          67.8 mW
+total power          51.8 mW
 macros               37.8 mW
-clock network        10.3 mW
+clock network        4.8 mW
 leakage              1.8 mW
-static IR drop       9.8 mV (1.40% of 0.7 V)
+static IR drop       9.6 mV (1.37% of 0.7 V)
 ==================== ==========
 
 The block is held to a static IR drop of 3% of the supply (21 mV at 0.7 V)

@@ -9,12 +9,12 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of release 1.1 (run g3) by unit (macros grey, qctl green, refill red, write
+Final layout of release 1.1 (run g4) by unit (macros grey, qctl green, refill red, write
 gearbox cyan, buffer orange, AHB unit brown, scheduler purple, unpacker
 blue), drawn by `make picture` from the final database. The routed metal is
-in doc/layout_routed.png. Copies are in runs/g3_layout_*.png.
+in doc/layout_routed.png. Copies are in runs/g4_layout_*.png.
 
-## Release 1.1: register clock gating (not signed off)
+## Release 1.1: register clock gating
 
 Release 1.0 gated only the two divider clocks, and every register that loads
 on an enable kept a feedback multiplexer. Release 1.1 opens the RTL after the
@@ -24,27 +24,26 @@ of doc/design_review.rst): 686 register gates (`fsr_icg`, test enable on
 an enable (98.5%). Ports, latency, throughput and register contents are
 unchanged, and the locked testbench passes unchanged on the gated RTL.
 
-**Sign-off fails on one check.** `make signoff SIGNOFF_ARGS=--record`, whole,
-on a clean checkout of commit bb5b5d3 with the locked limits beside it (run
-g3, runs/g3_gated_rebuild.rst) printed
+**Sign-off passes.** `make signoff SIGNOFF_ARGS=--record`, whole, on a clean
+checkout of commit 2eb092f with the locked limits beside it (run g4,
+runs/g4_slew_split.rst) printed
 
-    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS fsr: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The failing items are the clock slew at TT in both modes: 96.3 ps at
-`u_wgear/half_parity[2]`, with 79 of 10,638 clock pins over the
-specification's 60 ps, all below register gates. The project's clock report
-judged the gated nets only against the Liberty limit and passed them, so the
-miss was first seen here. It stands in signoff/pending. Every other check and
-every project script passed in that run, among them slack in both modes at
-SS, TT and FF, goals (logic power, cells, cell area), faults (14 of 14), the
-clock report at SS and FF, scan shift, the macro clock check, the reset sweep
-and the random-start runs. No release commit of 1.1 exists, and `make
-handoff` has not been run on it.
+signoff/pending was empty, and every project script passed in the same run:
+the clock report at SS, FF and TT, scan shift, four-state simulation, the
+macro clock check, the gated share, the reset sweep, the random-start runs,
+the floorplan and scan check and the SLVT share. Run g3 before it failed only
+on clock slew at TT (96.3 ps at 79 register-gate sinks, against 60 ps); the
+slew pass of the ECO now splits each register clock net over 54 ps at TT with
+a copy of its gate or leaf buffer, and a hold pass at FF follows it. The
+project's clock report judges every register clock pin against 60 ps at TT
+since then; it failed on run g3's database as sign-off did.
 
-| figure | 1.0 (run f4) | 1.1 (run g3) |
+| figure | 1.0 (run f4) | 1.1 (run g4) |
 |---|---|---|
 | synthesized cells | 66,025 | 40,958 |
-| placed cells, cell area | 60,785, 8,790 um2 | 51,871, 7,980 um2 |
+| placed cells, cell area | 60,785, 8,790 um2 | 52,243, 8,012 um2 |
 | die | 122.58 x 240.84 um, 29,522 um2 | 117.29 x 230.58 um, 27,044 um2 |
 | power, sustained workload | 67.8 mW | 51.8 mW |
 | macros | 37.8 mW | 37.8 mW |
@@ -52,27 +51,34 @@ handoff` has not been run on it.
 | sequential | 13.4 mW | 3.6 mW |
 | combinational | 6.3 mW | 5.6 mW |
 | leakage (within the above) | 1.8 mW | 1.8 mW |
-| logic power (power less macros), goal at most 21.0 mW | 30.1 mW | 14.0 mW |
-| setup WNS func SS / TT / FF | +7.5 / +152.1 / +191.6 ps | +1.5 / +148.3 / +191.5 ps |
-| hold WNS func SS / TT / FF | +22.2 / +16.6 / +7.9 ps | +22.0 / +16.2 / +2.6 ps |
-| setup WNS shift SS / TT / FF | +5,804 / +6,006 / +6,114 ps | +5,833 / +6,062 / +6,185 ps |
-| hold WNS shift SS / TT / FF | +22.3 / +16.6 / +7.9 ps | +22.0 / +16.2 / +2.6 ps |
-| clk_core insertion at SS, min / mean / max | 214.8 / 236.0 / 263.4 ps | 230.8 / 267.9 / 302.9 ps |
-| skew at SS: clk_core, clk_div2, clk_div4 | 48.6, 30.9, 21.3 ps | 72.1, 15.8, 23.5 ps |
-| clk_core skew at FF | 40.2 ps | 57.4 ps |
+| logic power (power less macros), goal at most 21.0 mW | 30.1 mW | 14.1 mW |
+| setup WNS func SS / TT / FF | +7.5 / +152.1 / +191.6 ps | +4.2 / +146.8 / +185.3 ps |
+| hold WNS func SS / TT / FF | +22.2 / +16.6 / +7.9 ps | +22.1 / +16.7 / +3.9 ps |
+| setup WNS shift SS / TT / FF | +5,804 / +6,006 / +6,114 ps | +5,833 / +6,064 / +6,185 ps |
+| hold WNS shift SS / TT / FF | +22.3 / +16.6 / +7.9 ps | +22.1 / +16.7 / +3.9 ps |
+| clk_core insertion at SS, min / mean / max | 214.8 / 236.0 / 263.4 ps | 230.9 / 267.9 / 305.1 ps |
+| skew at SS: clk_core, clk_div2, clk_div4 | 48.6, 30.9, 21.3 ps | 74.2, 15.8, 28.4 ps |
+| clk_core skew at FF | 40.2 ps | 58.5 ps |
 | worst crossing skew, SS / FF | 59.1 / 52.8 ps | 51.2 / 44.7 ps (clk_div4 to clk_core) |
-| clock slew at TT (sign-off) | pass | 96.3 ps, 79 pins over 60 ps (FAIL) |
+| clock slew at TT (sign-off), limit 60 ps | pass | 53.5 ps |
 | gated share of enable-loaded flops | 0% | 98.5% |
 
 The 1.0 power by kind is that of a clean rebuild of release 1.0 with the same
-workload and corner; the 1.0 slack and clocks are run f4's.
+workload and corner; the 1.0 slack and clocks are run f4's. The 1.1 clock
+figures are the project's clock report on run g4's final database; the slack,
+power and cell figures are sign-off's in run g4. Power by kind in run g4
+rounds to run g3's (51.8 mW in all). The 1.1 design has 702 register gates in
+layout: the RTL's 686 and 16 copies made by the slew pass.
 
 **Repeatability.** Two clean builds of the same commit at 8 threads (run g3)
 gave identical databases from the clock tree to the final database, netlist,
 LEF and both Liberty views; the GDS and SPEF differ only in their date stamps.
 The first stage that differs is placement, in the orientation of one cell
 left by `optimize_mirroring`, which the clock tree stage sets back. That cause
-is not fixed (Open). Release 1.1 rebuilds exactly from the clock tree on.
+is not fixed (Open). Release 1.1 rebuilds exactly from the clock tree on. The
+slew pass and the hold pass after it (run g4) were built once; their
+repeatability rests on the same pinned thread count and was not compared
+between two builds.
 
 ## Release 1.0
 
@@ -93,11 +99,13 @@ a clean checkout of it, with the locked limits beside it, printed
     SIGNOFF PASS fsr: 31 passed; not applicable: antenna, rebuilt, levels
 
 and its scripts and `make handoff` passed (run r1, runs/r1_release.rst). The
-commits after f4 changed only documents, so r1 judged f4's build. The views
-for chip integration, the measured insertion, skew and crossing skew, and the
-multicycle list with the fault that covers each exception are in
-doc/integration.rst. Worst crossing skew between clk_core and a divided clock
-is 59.1 ps at SS and 52.8 ps at FF (run f4), against 80 ps.
+commits after f4 changed only documents, so r1 judged f4's build. Worst
+crossing skew between clk_core and a divided clock is 59.1 ps at SS and
+52.8 ps at FF (run f4), against 80 ps. doc/integration.rst gives the views,
+the multicycle list with the fault that covers each exception, and since
+release 1.1 the measured clocks and crossings of run g4; release 1.0's are
+summed up in runs/f4_closure.rst and given in full by doc/integration.rst at
+commit aeeab3e.
 
 **RTL freeze** is declared at commit 34c6213. Since then the RTL changed only
 in its simulation assertions (armed after the first reset), which synthesis
@@ -142,17 +150,14 @@ refill, which the design review called for.
 
 ## Open
 
-- Release 1.1 is not signed off: clock slew at TT is 96.3 ps against 60 ps
-  at 79 register-gate sinks (signoff/pending). The next step is a slew repair
-  of the nets below the register gates (larger gates or a buffer under the
-  gate), as an ECO stage on the routed database, then the whole run again.
-  The project's clock report should also judge the gated nets against 60 ps
-  at TT. Setup at SS is +1.5 ps and hold at FF +2.6 ps, so such a repair must
-  be timed in both.
+- Clock slew at TT is first judged on the routed database: the clock tree
+  stage sizes each register gate by its load on estimated wires and applies
+  no 60 ps limit, so the slew pass mends it late, with 16 gate copies that
+  the RTL does not have, and the hold pass after it adds 353 buffers. Sizing
+  or splitting the gates in the clock tree stage at TT would leave the ECO
+  less to do. Not done. Hold at FF is met by 3.9 ps only.
 - Placement is not repeatable in one cell's orientation (`optimize_mirroring`
   in flow/place.tcl); every database from the clock tree on is. Not fixed.
-- doc/integration.rst still gives run f4's measured clock and crossing
-  tables; run g3's are in runs/g3_gated_rebuild.rst and the table above.
 - Mutants drawn on the gated RTL left three survivors beside `res_va`:
   bit 0 of flow 25's page-B increment inverted, flow 44's page-B increment
   never written, and flow 11's `acc` gate opened on any lookup of flow 11.
