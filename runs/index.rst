@@ -29,8 +29,9 @@ g1    9bfbbd1      detailed route, not finished   -4.5 (GRT)   -4.5 (GRT)   0 (G
 g2    03c7e5e      ECO, final, before the trim    -2.2         -2.2         +2.4 (FF) 0        0         n/a        `g2 <g2_gated_signoff.rst>`_
 g3    bb5b5d3      whole sign-off, FAIL clocks    +1.5         0            +2.6 (FF) 0        0         7,980      `g3 <g3_gated_rebuild.rst>`_
 g4    2eb092f      slew split, sign-off PASS      +4.2         0            +3.9 (FF) 0        0         8,012      `g4 <g4_slew_split.rst>`_
+r2    5cb10af      release 1.1, sign-off PASS     +4.2         0            +3.9 (FF) 0        0         8,012      `r2 <r2_release.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
-Runs c3 and g1 to g4 belong to release 1.1, which opens the RTL after the freeze for
+Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
 register clock gating alone, under the review of its plan (rows G1 to G3 of
 doc/design_review.rst).

@@ -14,6 +14,10 @@ gearbox cyan, buffer orange, AHB unit brown, scheduler purple, unpacker
 blue), drawn by `make picture` from the final database. The routed metal is
 in doc/layout_routed.png. Copies are in runs/g4_layout_*.png.
 
+Release 1.1's figures below come from run g4, the build of commit 2eb092f
+(judged again unchanged at the release commit 5cb10af); release 1.0's come
+from run f4, commit bb7920f.
+
 ## Release 1.1: register clock gating
 
 Release 1.0 gated only the two divider clocks, and every register that loads
@@ -39,6 +43,14 @@ slew pass of the ECO now splits each register clock net over 54 ps at TT with
 a copy of its gate or leaf buffer, and a hold pass at FF follows it. The
 project's clock report judges every register clock pin against 60 ps at TT
 since then; it failed on run g3's database as sign-off did.
+
+**Release 1.1 is commit 5cb10af.** `make signoff SIGNOFF_ARGS=--release` on
+a clean checkout of it, with the locked limits beside it, printed
+
+    SIGNOFF PASS fsr: 31 passed; not applicable: antenna, rebuilt, levels
+
+and its scripts and `make handoff` passed (run r2, runs/r2_release.rst). The
+commits after g4's checkout changed only documents, so r2 judged g4's build.
 
 | figure | 1.0 (run f4) | 1.1 (run g4) |
 |---|---|---|
