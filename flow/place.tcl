@@ -31,7 +31,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: the placer keeps the nets' boxes in a map keyed by object
+# address and breaks ties between equal half-perimeters in that order, so two clean
+# builds mirrored one cell differently (u_qctl/_43463_ in release 1.1).
 check_placement -verbose
 
 # Repair cells join the supply nets, and the flow stops on any cell off the grid.

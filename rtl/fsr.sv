@@ -1,6 +1,6 @@
 // Fine-grain slot restorer for one 100G line port.
 module fsr #(
-  parameter int NUM_FLOWS = 48
+  parameter int NUM_FLOWS = 64
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

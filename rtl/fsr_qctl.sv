@@ -242,14 +242,26 @@ module fsr_qctl #(
   // FLUSH OF A DISABLED FLOW
   // The flush waits two cycles after the enable is written and checks it again in each, so a
   // pop granted from the old enable has happened before the rows are freed.
-  logic       flush_stage1;
-  logic       flush_stage2;
-  logic [5:0] flush_flow;
-  logic       flush_disabled;
-  logic       flush_go;
+  // The second check reads registered terms only: the flow as a one-hot word (flush_pick) and
+  // its two enables as they stood in the first cycle (flush_off_a, flush_off_b), which hold
+  // into the second because the enables are written only in phase 3 of a clk_div4 period.
+  // The counters take flush_go without the "not empty" term: a flush of an empty flow adds
+  // nothing to head and takes nothing from ccnt or used, so only the walker start reads ccnt.
+  logic                 flush_stage1;
+  logic                 flush_stage2;
+  logic [5:0]           flush_flow;
+  logic [NUM_FLOWS-1:0] flush_pick;   // one-hot flush_flow
+  logic                 flush_off_a;  // en_a of flush_flow was clear in the first cycle
+  logic                 flush_off_b;  // en_b of flush_flow was clear in the first cycle
+  logic                 flush_disabled;
+  logic                 flush_disabled2;
+  logic                 flush_go;
+  logic                 flush_walk;
 
   assign flush_disabled = page_valid & !en_active[flush_flow];
-  assign flush_go = flush_stage2 & flush_disabled & (ccnt[flush_flow] != 4'd0) & !walker_busy & !rel_valid;
+  assign flush_disabled2 = page_valid & (page_act ? flush_off_b : flush_off_a);
+  assign flush_go = flush_stage2 & flush_disabled2 & !walker_busy & !rel_valid;
+  assign flush_walk = flush_go & (ccnt[flush_flow] != 4'd0);
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -264,7 +276,12 @@ module fsr_qctl #(
   always_ff @(posedge clk_core) begin
     if (res_valid && phase == 2'd3) begin
       flush_flow <= res_flow;
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        flush_pick[f] <= res_flow == 6'(f);
+      end
     end
+    flush_off_a <= !en_a[flush_flow];
+    flush_off_b <= !en_b[flush_flow];
   end
 
   // ENABLES FROM THE SCHEDULER
@@ -297,10 +314,10 @@ module fsr_qctl #(
     for (int f = 0; f < NUM_FLOWS; f++) begin
       pop_hit[f] = pop_valid & (pop_flow == 6'(f));
       commit_hit[f] = commit & (alloc_flow == 6'(f));
-      flush_hit[f] = flush_go & (flush_flow == 6'(f));
+      flush_hit[f] = flush_go & flush_pick[f];
       adm_hit[f] = adm_ok & (adm_done_flow == 6'(f));
       rel_hit[f] = rel_valid & (rel_flow == 6'(f));
-      flush_due[f] = flush_stage2 & (flush_flow == 6'(f));
+      flush_due[f] = flush_stage2 & flush_pick[f];
       count_load[f] = pop_hit[f] | commit_hit[f] | adm_hit[f] | rel_hit[f] | flush_due[f];
     end
   end
@@ -347,7 +364,7 @@ module fsr_qctl #(
   logic [8:0] walk_entry;
   logic       walk_start;
 
-  assign walk_start = (rel_valid & (wu != 2'd0)) | flush_go;
+  assign walk_start = (rel_valid & (wu != 2'd0)) | flush_walk;
   assign walk_step = walk_active & (!walk_flush | !look_valid);
   assign walker_busy = walk_active | walk_free;
 
@@ -361,7 +378,7 @@ module fsr_qctl #(
     end
   end
 
-  // The gate opens on flush_stage2 and walk_active, which cover flush_go and walk_step.
+  // The gate opens on flush_stage2 and walk_active, which cover flush_walk and walk_step.
   logic gclk_walk;
 
   fsr_icg u_icg_walk (
@@ -376,7 +393,7 @@ module fsr_qctl #(
       walk_flush <= 1'b0;
       walk_pos <= 3'd0;
       walk_left <= {2'b00, wu};
-    end else if (flush_go) begin
+    end else if (flush_walk) begin
       walk_flush <= 1'b1;
       walk_flow <= flush_flow;
       walk_pos <= head[flush_flow];
@@ -582,6 +599,9 @@ module fsr_qctl #(
   fill_snap_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> $stable(fill_snap));
   enable_pages_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(phase == 2'd3) |-> ($stable(en_a) && $stable(en_b)));
   flush_stage1_on_phase3: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage1 |-> $past(phase == 2'd3));
+  // The flush's second check reads registered copies; they equal the live selections.
+  flush_pick_onehot: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage2 |-> (flush_pick == (NUM_FLOWS'(1) << flush_flow)));
+  flush_terms_live: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) flush_stage2 |-> (flush_disabled2 == flush_disabled));
   `endif
 
 endmodule
