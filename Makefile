@@ -59,14 +59,17 @@ $(OUT)/place.stamp: $(OUT)/pdn.stamp FORCE
 	$(call stage,$(OPENROAD) flow/place.tcl,$< flow/place.tcl flow/scan_chains.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/place.odb)
 
 cts: $(OUT)/cts.stamp
-$(OUT)/cts_tree.stamp: $(OUT)/place.stamp FORCE
-	$(call stage,$(OPENROAD) flow/cts.tcl,$< flow/cts.tcl flow/cts_common.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_tree.odb)
+$(OUT)/cts_split.stamp: $(OUT)/place.stamp FORCE
+	$(call stage,$(OPENROAD) flow/cts_split.tcl,$< flow/cts_split.tcl flow/cts_gates.tcl flow/typical_libs.tcl flow/platform.tcl,$(OUT)/cts_split.odb)
+
+$(OUT)/cts_tree.stamp: $(OUT)/cts_split.stamp FORCE
+	$(call stage,$(OPENROAD) flow/cts.tcl,$< flow/cts.tcl flow/cts_common.tcl flow/cts_gates.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_tree.odb)
 
 $(OUT)/cts_slow.stamp: $(OUT)/cts_tree.stamp FORCE
-	$(call stage,$(OPENROAD) flow/cts_taps.tcl,$< flow/cts_taps.tcl flow/cts_common.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_slow.odb)
+	$(call stage,$(OPENROAD) flow/cts_taps.tcl,$< flow/cts_taps.tcl flow/cts_common.tcl flow/cts_gates.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts_slow.odb)
 
 $(OUT)/cts.stamp: $(OUT)/cts_slow.stamp FORCE
-	$(call stage,$(OPENROAD) flow/hold.tcl,$< flow/hold.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts.odb)
+	$(call stage,$(OPENROAD) flow/hold.tcl,$< flow/hold.tcl flow/eco_common.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/cts.odb)
 
 route: $(OUT)/route.stamp
 $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
@@ -86,7 +89,7 @@ $(OUT)/eco_trim.stamp: $(OUT)/eco.stamp FORCE
 	$(call stage,flow/eco_trim.sh,$< flow/eco_trim.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_trim.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_trim.odb)
 
 $(OUT)/eco_slew.stamp: $(OUT)/eco_trim.stamp FORCE
-	$(call stage,flow/eco_slew.sh,$< flow/eco_slew.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew.odb)
+	$(call stage,flow/eco_slew.sh,$< flow/eco_slew.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/typical_libs.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew.odb)
 
 $(OUT)/eco_slew_hold.stamp: $(OUT)/eco_slew.stamp FORCE
 	$(call stage,flow/eco_slew_hold.sh,$< flow/eco_slew_hold.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew_hold.odb)

@@ -2,7 +2,7 @@ source flow/platform.tcl
 set_thread_count 8
 
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
-read_db $build_dir/place.odb
+read_db $build_dir/cts_split.odb
 source flow/cts_common.tcl
 
 # CLOCK GATES
@@ -12,79 +12,20 @@ source flow/cts_common.tcl
 set div2_gate [$block findInst u_clkgen/u_div2_gate/u_cell]
 set div4_gate [$block findInst u_clkgen/u_div4_gate/u_cell]
 
-set register_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $div2_gate && $inst ne $div4_gate} {
-    lappend register_gates $inst
-  }
-}
+set register_gates [register_gate_list]
 puts "register gates: [llength $register_gates]"
 
-proc sink_centroid {gate} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $gate} {
-      continue
-    }
-    lassign [pin_location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
-  }
-  return [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
-}
-
-# Each register gate drives its sinks without a buffer below it, so it is sized by its
-# load, counted as sinks plus one for every 5 um of the sinks' half perimeter, and takes
-# the LVT flavour of the clock buffers. The RVT ICGx2 of the RTL put about 100 ps between
-# its clock pin and 32 sinks at SS, and an ICGx3 on 16 sinks spread over 60 um put them
-# 60 ps behind the other gated sinks.
-proc gate_master {load} {
-  foreach {limit master} {12 ICGx2 18 ICGx3 24 ICGx4} {
-    if {$load < $limit} {
-      return ${master}_ASAP7_75t_L
-    }
-  }
-  return ICGx5_ASAP7_75t_L
-}
-
-proc sink_spread {gate} {
-  set sinks 0
-  set x_min 1e9
-  set x_max -1e9
-  set y_min 1e9
-  set y_max -1e9
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $gate} {
-      continue
-    }
-    lassign [pin_location $iterm] x y
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-    incr sinks
-  }
-  return [list $sinks [expr {$x_max - $x_min + $y_max - $y_min}]]
-}
-
-# A gate whose sinks spread over more than 40 um gets a buffered subtree from the tree
-# builder. The others drive their sinks directly.
+# A gate whose sinks still spread over more than 40 um after the split gets a buffered
+# subtree from the tree builder. The others drive their sinks directly.
 set clock_nets {clk_core clk_div4 hclk}
 foreach gate $register_gates {
-  lassign [sink_spread $gate] sinks spread
-  $gate swapMaster [[ord::get_db] findMaster [gate_master [expr {$sinks + $spread / 5.0}]]]
-  if {$spread > 40.0} {
+  if {[size_and_center $gate] > 40.0} {
     lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
 puts "register gates with a buffered subtree: [expr {[llength $clock_nets] - 3}]"
 
-foreach gate [concat $div4_gate $register_gates] {
-  move_to $gate {*}[sink_centroid $gate]
-}
+move_to $div4_gate {*}[sink_centroid $div4_gate]
 
 set bank0_macro [$block findInst u_buffer/u_bank0_data0/u_ram]
 set bank1_macro [$block findInst u_buffer/u_bank1_data0/u_ram]

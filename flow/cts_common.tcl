@@ -17,19 +17,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set buffer_cell BUFx12f_ASAP7_75t_L
 
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-              [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc move_to {inst x y} {
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-}
+source flow/cts_gates.tcl
 
 proc clock_pin_of {inst} {
   if {[[$inst getMaster] isBlock]} {

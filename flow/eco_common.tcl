@@ -186,3 +186,65 @@ proc clear_changed_nets {file} {
   close $handle
   return [dict size $reroute]
 }
+
+# HOLD ENDPOINTS BY CLOCK BRANCH
+# Each endpoint within the margin, with the register gate (or none) above its capture
+# and its launch clock pin, and the net that taps the gate. Groups are counted, so the
+# branches that make capture late can be read before the repair hides them.
+proc clock_branch {pin} {
+  if {$pin eq "" || ![sta::is_instance_pin $pin]} {
+    return "port"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "ungated"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return "gate [$driver getName] tapped on [[[$driver findITerm CLK] getNet] getName]"
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return "ungated"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "ungated"
+}
+
+proc hold_clock_groups {file margin} {
+  set groups {}
+  set endpoints 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    set capture [clock_branch [get_property $path_end endpoint_clock_pin]]
+    set start [get_property $path_end startpoint]
+    set launch [clock_branch [expr {[sta::is_instance_pin $start] ? $start : ""}]]
+    set key [list $capture $launch]
+    set slack [sta::time_sta_ui [get_property $path_end slack]]
+    if {[dict exists $groups $key]} {
+      lassign [dict get $groups $key] count worst
+      dict set groups $key [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+    } else {
+      dict set groups $key [list 1 $slack]
+    }
+    incr endpoints
+  }
+  set handle [open $file w]
+  puts $handle "hold endpoints within $margin ps: $endpoints in [dict size $groups] groups"
+  set rows {}
+  dict for {key value} $groups {
+    lappend rows [concat $value $key]
+  }
+  foreach row [lsort -integer -decreasing -index 0 $rows] {
+    lassign $row count worst capture launch
+    puts $handle [format "%5d endpoints, worst %6.1f ps, capture %s, launch %s" $count $worst $capture $launch]
+  }
+  close $handle
+}

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/eco_common.tcl
+source flow/typical_libs.tcl
 set_thread_count 8
 
 # CLOCK SLEW ECO BELOW THE REGISTER GATES
@@ -24,22 +25,7 @@ set target_ps 54.0
 set far_um 15.0
 
 read_db $build_dir/eco_trim.odb
-# The typical views come from the kit, one corner in the session as sign-off reads it.
-set tt_libs {}
-foreach vt {R L SL} {
-  foreach view [list SEQ_${vt}VT_TT_nldm_220123 INVBUF_${vt}VT_TT_nldm_220122 \
-                  SIMPLE_${vt}VT_TT_nldm_211120 AO_${vt}VT_TT_nldm_211120 OA_${vt}VT_TT_nldm_211120] {
-    set lib $platform/lib/NLDM/asap7sc7p5t_$view.lib
-    if {![file exists $lib]} {
-      set lib $lib.gz
-    }
-    if {![file exists $lib]} {
-      error "no typical view $view in the kit"
-    }
-    lappend tt_libs $lib
-  }
-}
-foreach lib [concat $tt_libs $macro_libs] {
+foreach lib [typical_libraries] {
   read_liberty $lib
 }
 source $platform/setRC.tcl

@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 slack_table $build_dir/reports/eco_slew_hold_before.txt
+hold_clock_groups $build_dir/reports/eco_slew_hold_groups.txt 10
 
 # REPAIR
 take_snapshot

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/eco_common.tcl
 set_thread_count 8
 
 # Hold at the fast corner, in a session of its own, on the database that the tree
@@ -39,6 +40,7 @@ proc hold_table {file} {
 
 file mkdir $build_dir/reports
 hold_table $build_dir/reports/cts_hold_before_FF.txt
+hold_clock_groups $build_dir/reports/cts_hold_groups.txt 10
 
 # REPAIR
 # A margin of 25 ps asked for about 7,600 buffers, mostly on scan shift paths,

@@ -7,22 +7,20 @@ synth = "build/pd/synth.v"
 odb = "build/pd/final.odb"
 gds = "build/pd/final.gds"
 
-# RELEASE 1.1 GOALS
-# Register clock gating must cut the logic's power by 30% from release 1.0's 30.1 mW
-# (sign-off's power less the macros', same workload and corner), and bring the netlist
-# below release 1.0's 66,025 cells and 8,790.24 um2.
+# GOALS
+# Register clock gating must keep the logic's power at most 21.0 mW (sign-off's power
+# less the macros', sustained workload, sign-off's power corner), 30% under release
+# 1.0's 30.1 mW, at every flow count.
+#
+# Release 1.1 also held the netlist below release 1.0's 66,025 cells and 8,790.24 um2,
+# the ungated netlist at the same 48 flows. Release 1.2 runs 64 flows, where the gated
+# netlist is expected at about 9,200 to 9,700 um2 of cells at sign-off, so those two goals
+# no longer measure the gating and are retired. The locked cell ceiling and die-area
+# goal hold the size, and the counts at 48, 56 and 64 flows are in the plan.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 21.0
-
-[[goal]]
-figure = "synth_cells"
-max = 66024
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8790.0
 
 # MODES
 [[mode]]
