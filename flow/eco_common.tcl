@@ -192,7 +192,7 @@ proc clear_changed_nets {file} {
 # and its launch clock pin, and the net that taps the gate. Groups are counted, so the
 # branches that make capture late can be read before the repair hides them.
 proc clock_branch {pin} {
-  if {$pin eq "" || ![sta::is_instance_pin $pin]} {
+  if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} {
     return "port"
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -224,8 +224,7 @@ proc hold_clock_groups {file margin} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $margin] {
     set capture [clock_branch [get_property $path_end endpoint_clock_pin]]
-    set start [get_property $path_end startpoint]
-    set launch [clock_branch [expr {[sta::is_instance_pin $start] ? $start : ""}]]
+    set launch [clock_branch [get_property $path_end startpoint]]
     set key [list $capture $launch]
     set slack [sta::time_sta_ui [get_property $path_end slack]]
     if {[dict exists $groups $key]} {
