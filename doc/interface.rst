@@ -7,8 +7,8 @@ that the FlexE shim asks for on ``eg_*`` with a burst of four 66b blocks,
 either a row of the flow that owns the position or idles. Software sets up the
 calendar and the rate of each flow over AHB-Lite. All ports are sampled and
 launched on rising clock edges. A cycle is a clk_core cycle unless an hclk
-cycle is named. The block is built with ``NUM_FLOWS`` = 48, so flows 0 to 47
-exist.
+cycle is named. The block is built with ``NUM_FLOWS`` = 64, so flows 0 to 63
+exist and every value of a 6-bit flow field names a flow.
 
 Ports
 -----
@@ -121,6 +121,17 @@ committed and reserved rows plus N/4 stay within 8 rows (32 blocks), and each
 bank alone has room for N/4 rows beyond the rows already reserved and not yet
 written. The decision uses the counts before the header's edge.
 
+At 64 flows the flows together can ask for every row of both banks. Because
+each bank must hold the new rows on its own, a unit can be refused near full
+occupancy while rows are still free in the other bank, and a full buffer holds
+at most 508 to 510 of its 512 rows. Such a unit is dropped and counted like
+any other refusal. The ingress is never stalled by a full buffer, and a unit
+once admitted is always delivered.
+
+A header whose flow number is at or above ``NUM_FLOWS`` can no longer occur,
+since every 6-bit value names a flow. The check is kept for other flow counts,
+and ``CNT_HDR`` and ``EVENTS.HDR`` still count the other header errors.
+
 ``in_ready`` is registered. It is low while the core domain is in reset, and
 it is high in a cycle only if the write queue holds at most one entry after
 the edge that starts the cycle (three of the four entries free). In error-free
@@ -184,7 +195,7 @@ not a row is sent:
 Invalid entries, entries naming a flow at or above ``NUM_FLOWS``, disabled
 flows and positions at or above 160 leave the accumulators unchanged. A carry while the flow is empty is not kept.
 
-Once per pass over the flows (4 x ``NUM_FLOWS`` cycles, 192 at 48 flows), the
+Once per pass over the flows (4 x ``NUM_FLOWS`` cycles, 256 at 64 flows), the
 increment of each active or incoming page is recomputed from that page's rate
 word and the flow's committed rows at the visit:
 
@@ -252,7 +263,7 @@ the new client's first positions would carry the old client's rows.
    the enable bit of flow f cleared. Entries of f may stay in the calendar, and
    they carry idles.
 3. Request a switch to that page and wait until ``STATUS.pending`` reads 0.
-4. Wait at least two scheduler passes (8 x ``NUM_FLOWS`` cycles, 384 at 48
+4. Wait at least two scheduler passes (8 x ``NUM_FLOWS`` cycles, 512 at 64
    flows), then read ``FLOW[f]`` until ``ccnt`` and ``rcnt`` are both 0.
 5. On the page that is now inactive, write the new client's rate word with the
    enable bit set and its calendar entries, and request a switch to it.
@@ -299,8 +310,10 @@ address                name         side  access reset  contents
 0x700 + 4f             RATE_B[f]    core  RW     none   f below ``NUM_FLOWS``, [27:0] rate word
 ====================== ============ ===== ====== ====== =================================================
 
-At 48 flows ``FLOW``, ``RATE_A`` and ``RATE_B`` hold 48 words each (0x100 to
-0x1BC, 0x600 to 0x6BC and 0x700 to 0x7BC).
+At 64 flows ``FLOW``, ``RATE_A`` and ``RATE_B`` hold 64 words each (0x100 to
+0x1FC, 0x600 to 0x6FC and 0x700 to 0x7FC), so every word address in those
+three ranges is mapped. 0x200 and the other gaps of the map still answer
+ERROR.
 
 Bits not listed read 0 and are ignored on write. The counters saturate at
 0xFFFF, and any write to a counter (RC) clears it. A write to a read-only

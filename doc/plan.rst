@@ -7,7 +7,7 @@ edge, keeps each client flow in its own FIFO in two SRAM banks, and rebuilds
 the 100G FlexE calendar (twenty 5G slots of eight sub-slots, 160 positions)
 for the FlexE shim on its east edge. Each flow leaves at the rate that its own
 fill level asks for. The block is one flat level in ASAP7 at a 1.0 GHz core
-clock, with 14 SRAM macros and 48 flows.
+clock, with 14 SRAM macros and 64 flows.
 
 Data flow
 ---------
@@ -72,44 +72,54 @@ Kit cells appear only inside wrappers, one module a file: ``fsr_sram_256x64``,
 ``fakeram7_256x34`` and ``fakeram7_64x28``), ``fsr_icg`` (around
 ``ICGx2_ASAP7_75t_R``) and ``fsr_sync`` (two plain flops, no reset).
 
-The flow count is the parameter ``NUM_FLOWS``, and it is 48. The rule was to
-set it between 48 and 64 after the first synthesis, at the count that comes
-nearest the planned cells. A Yosys generic count of the RTL gave 63,074 cells
-at 64 flows and 52,110 at 48, so we took 48. Flow fields stay 6 bits wide.
+The flow count is the parameter ``NUM_FLOWS``, and it is 64 from release 1.2.
+The rule was to set it between 48 and 64 after the first synthesis, at the
+count that comes nearest the planned cells. A Yosys generic count of the RTL
+gave 63,074 cells at 64 flows and 52,110 at 48, so releases 1.0 and 1.1 took
+48. Register gating brought the same 48 flows down to 40,958 cells, 13% under
+the estimate, while the buffer is sized for 64 flows (64 x 8 rows is the 512
+rows of the two banks, so at 48 flows a quarter of both banks could never hold
+data). Release 1.2 therefore sets the planned 64. Flow fields are 6 bits wide,
+so every flow number is now legal.
 
 Size
 ~~~~
 
 The specification's figure of about 47,000 cells was an estimate made before
-the design review. The planned size was corrected to the measured one at 48
-flows, 66,025 cells, which is the figure that sign-off's size check holds the
-netlist to. Release 1.1 gates the registers, which removes the feedback
-multiplexer ahead of every flop that loads on an enable, and the netlist
-fell to 40,958 cells. The flow's synthesis counts ABC's mapping with its
-buffers, before the scan swap and without the macros
-(build/pd/reports/synth_units.txt).
+the design review. Release 1.0 measured 66,025 cells at 48 flows, and
+release 1.1 gates the registers, which removes the feedback multiplexer ahead
+of every flop that loads on an enable, so the netlist fell to 40,958 cells.
+Release 1.2 at 64 flows synthesizes to 49,766 cells, 6% over the estimate.
+The flow's synthesis counts ABC's mapping with its buffers, before the scan
+swap and without the macros (build/pd/reports/synth_units.txt). The 56 and
+64 flow counts are of the release 1.2 RTL with ``NUM_FLOWS`` set in
+rtl/fsr.sv; the 48 flow count is release 1.1's.
 
-=========== ================ ================== ==================================================
-unit        cells 1.0 / 1.1  area um2 1.0 / 1.1 what sets the size
-=========== ================ ================== ==================================================
-u_qctl      36,112 / 24,930  4,205.5 / 3,405.8  per-bank free-row maps, per-flow order lists and counters
-u_refill    14,706 / 7,041   2,009.9 / 1,382.6  two increment sets, per-flow accumulators
-u_wgear      7,773 / 3,553     958.6 / 609.6    row assembly and the write queue
-u_buffer     3,752 / 2,220     423.8 / 286.5    write row, read capture, bank requests
-u_ahb        2,020 / 1,603     246.1 / 211.3    register file and configuration agent
-u_unpack       923 / 923       134.9 / 134.9    unit framing and parity
-u_sched        705 / 654        80.4 / 75.0     calendar walk and loop filter
-u_clkgen        25 / 25          3.2 / 3.2      divider enables and gates
-total       66,025 / 40,958  8,062.9 / 6,109.5
-=========== ================ ================== ==================================================
+=========== ====== ============= ============= ============= ===========================================
+unit        1.0    1.1, 48       1.2 RTL, 56   1.2, 64       what sets the size
+=========== ====== ============= ============= ============= ===========================================
+u_qctl      36,112 24,930        28,990        32,078        free-row maps, order lists and counters
+u_refill    14,706 7,041         7,917         8,687         two increment sets, accumulators
+u_wgear      7,773 3,553         3,553         3,553         row assembly and the write queue
+u_buffer     3,752 2,220         2,220         2,220         write row, read capture, bank requests
+u_ahb        2,020 1,603         1,619         1,611         register file and configuration agent
+u_unpack       923 923           924           927           unit framing and parity
+u_sched        705 654           653           656           calendar walk and loop filter
+u_clkgen        25 25            25            25            divider enables and gates
+cells       66,025 40,958        45,910        49,766
+area um2   8,062.9 6,109.5       6,775.8       7,430.6
+=========== ====== ============= ============= ============= ===========================================
 
-Most of the growth is what the design review called for. Admission needs
-each bank alone to hold every reserved row not yet written, so the queue
-control keeps a free-row map for each bank and an order list of 8 rows for
-each flow (48 x 8 x 9 bits) with their counters, where the estimate had one
-shared free list. A switch must not leave a flow at the old page's rate, so
-the refill keeps a second increment set, one per rate page. The 19,000 cells
-over the estimate lie mostly in these two units.
+The per-flow share of qctl and the refill is about 550 cells a flow at 48
+flows, and the step from 56 to 64 flows adds 3,856 cells (482 a flow). The
+order lists of 64 x 8 x 9 bits are 4,608 flops, from 3,456 at 48 flows.
+
+Most of the growth over the estimate is what the design review called for.
+Admission needs each bank alone to hold every reserved row not yet written,
+so the queue control keeps a free-row map for each bank and an order list of 8
+rows for each flow with their counters, where the estimate had one shared free
+list. A switch must not leave a flow at the old page's rate, so the refill
+keeps a second increment set, one per rate page.
 
 Memories
 --------
@@ -195,7 +205,13 @@ written over all flows.
 - A flush frees every committed row of a flow that the scheduler finds
   disabled on the active page, through the walker. It starts two cycles after
   the scheduler's result and checks the enable in both cycles, so a pop
-  granted from the old enable has already taken effect.
+  granted from the old enable has already taken effect. The second check
+  reads registers only: the flow as a one-hot word and its two enables as they
+  stood in the first cycle, which cannot change in between because the
+  scheduler writes the enables only in the last cycle of a clk_div4 period.
+  The counters take the flush without testing ``ccnt`` for zero, because a
+  flush of an empty flow changes no counter, and only the walker's start reads
+  ``ccnt``. The flush starts in the same cycle as in release 1.1.
 - qctl has one order-list read port. The refill's head lookup takes it in
   cycles with ``look_valid`` (between t0+2 and t0+3), and a flush step reads
   the list only in a cycle without a lookup. With requests every second cycle
@@ -254,14 +270,15 @@ enable sets, ``en_a`` and ``en_b``. The scheduler writes each set from its own
 rate page while that page is active or incoming. A switch waits for
 ``sched_ready``. The scheduler copies the page state at each clk_div4 edge,
 and ``sched_ready`` rises ``NUM_FLOWS + 2`` clk_div4 edges after the first
-copy that shows the request. At 48 flows that is 201 to 204 clk_core cycles
+copy that shows the request. At 64 flows that is 265 to 268 clk_core cycles
 after the request is accepted, and the refill sees it one cycle later. By then
 the result of the last flow's visit is written, so the new page's increments
 are in place at the first position of the new round.
 
-A pass over 48 flows takes 48 clk_div4 cycles, or 192 clk_core cycles, less
+A pass over 64 flows takes 64 clk_div4 cycles, or 256 clk_core cycles, less
 than one round of 160 positions at the full request rate (320 cycles). Every
-flow is therefore updated at least six times in each four-round refill window.
+flow is therefore updated at least five times in each four-round refill window
+(1,280 cycles).
 
 Bandwidth budget
 ----------------
@@ -288,8 +305,13 @@ registered and is set only after an edge at which the queue holds at most one
 entry (three free), because two words can be in flight behind it. It falls in
 practice only while the walker runs, for a failed unit's release or a flush.
 
-The buffer holds 2 x 256 = 512 rows. 48 flows of 8 rows (32 blocks) each use
-at most 48 x 8 = 384 of them.
+The buffer holds 2 x 256 = 512 rows, and 64 flows of 8 rows (32 blocks) each
+can ask for all of them. Admission of n rows needs ``free0 >= unw + n`` and
+``free1 >= unw + n``, so near full occupancy a unit can be refused while rows
+are free in the other bank, and a full buffer holds at most 508 to 510 of its
+512 rows. Such a refusal is an ordinary drop (``CNT_DROP``, ``EVENTS.DROP``).
+The unit is consumed at the ingress rate, the ingress never stalls for it, and
+no admitted row is lost.
 
 Clocking
 --------
@@ -454,12 +476,13 @@ data macros                   8 x 16.72 x 42.00 um                        5,618 
 sideband macros               2 x 8.93 x 42.00 um                         750 um2
 calendar and rate macros      4 x 14.63 x 6.00 um                         351 um2
 macros                                                                    6,719 um2
-standard cells                48 flows, synthesized, release 1.1          6,538 um2
-core area                     (6,538 + 6,719) / 0.52                      25,494 um2
-core                          W x 2W, W on two sites, 2W on row pairs     112.97 x 226.26 um
+standard cells                64 flows, at the floorplan, release 1.2     7,968 um2
+core area                     (7,968 + 6,719) / 0.52                      28,244 um2
+core                          W x 2W, W on two sites, 2W on row pairs     118.91 x 238.14 um
+die                           core and a 2.16 um margin on each side      123.23 x 242.46 um
 bank column                   5 x 42 um + 4 x 0.96 um                     213.84 um tall
 bank pair                     2 x 16.72 + 20 um channel                   53.44 um wide
-side strips                   (112.97 - 53.44) / 2, east at least 32 um  32.0 east, 27.5 west
+side strips                   (118.91 - 53.44) / 2, east at least 32 um  32.7 east, 32.7 west
 ============================= =========================================== ==============
 
 The planned estimate was about 6,000 um2 of cells and a core of 111 x 222 um.
@@ -468,8 +491,10 @@ and their counters) and the second increment set made the cells grow to
 7,824 um2, so the core grew to 118.26 x 236.52 um at the same utilization in
 release 1.0. The register gates of release 1.1 brought the cells down to
 6,538 um2 and the core to 112.97 x 226.26 um (die 117.29 x 230.58 um,
-27,044 um2, against 1.0's 29,522 um2). The die adds a 2.16 um margin on each
-side for the pins. The column stands on the
+27,044 um2, against 1.0's 29,522 um2). At 64 flows the cells are 7,968 um2,
+and the die is 123.23 x 242.46 um (29,878 um2), slightly larger than 1.0's
+(122.58 x 240.84 um) in both directions and under the 30,100 um2 ceiling of
+the specification. The die adds a 2.16 um margin on each side for the pins. The column stands on the
 bottom edge of the core and fits its height, so the banks need no split.
 
 Placement follows the data flow:
@@ -566,7 +591,7 @@ drop of the chip grid up to those pins adds to it.
 Measured
 --------
 
-The figures below come from the build of commit 1eb3984: its synthesis,
+The figures below are release 1.0's first measurements, from the build of commit 1eb3984: its synthesis,
 floorplan and placement (``build/pd/place.odb``), and the clock tree of commit
 ecd502d built on that placement. Timing there uses wire estimates from the
 placement, not extracted parasitics, so it is not a sign-off result. The

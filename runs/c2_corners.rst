@@ -29,7 +29,7 @@ the clk_core tree net whose arrival brings its sinks' mean to the clk_core
 register mean, and each calendar and rate RAM gets its own buffer beside its
 clock pin.
 
-Clock figures after global route of c2/r2, placement wire estimate, no derate:
+Clock figures after global route of c2/d1, placement wire estimate, no derate:
 
 ====== ======================= ====== ============= ============= ============================
 corner clk_core min/mean/max   skew   clk_div2      clk_div4      crossing skew, worst
@@ -38,6 +38,6 @@ SS     239.8 / 253.0 / 274.8   35.0   225.1-244.5   256.6-278.0   32.8 ps
 FF     141.9 / 152.7 / 172.9   31.0   127.9-146.6   151.8-166.2   29.2 ps
 ====== ======================= ====== ============= ============= ============================
 
-Global route of r2 had no overflow (18.9% usage). After repair at global route
+Global route of d1 had no overflow (18.9% usage). After repair at global route
 setup was met at SS (WNS +0.1 ps) and hold at SS and FF. These are estimates
 before detailed routing and extraction.

@@ -8,7 +8,7 @@ signoff/fsr.toml --only GROUP``), with the configuration of commit e51a850, and
 the project's own scripts ran beside them. This is not yet ``make signoff``
 from a clean checkout.
 
-Detailed routing of r2, on the floorplan before 1eb3984, had stopped at 10 M4
+Detailed routing of d1, on the floorplan before 1eb3984, had stopped at 10 M4
 spacing markers, each where the lowest pin of an upper macro sat against the
 obstruction of the macro below. With 0.96 um between stacked macros f1 routed
 with no marker.

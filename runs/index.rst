@@ -4,7 +4,8 @@ Runs
 One row per run of the flow. Slack is at SS with 5% OCV unless a corner is
 named, in ps. Area is the standard-cell area of synthesis for placement runs
 and the placed standard-cell area after it. DRC count is the detailed router's
-markers. Commit is the one whose RTL, flow and constraints built the run. Placement slack uses
+markers. Every run has its own name; run d1 was called r2 in records before
+release 1.2, which gave that name to release 1.1's sign-off. Commit is the one whose RTL, flow and constraints built the run. Placement slack uses
 ideal clocks and placement parasitics. A record of each run that decided
 something is linked in the last column.
 
@@ -17,7 +18,7 @@ p3    8ebd909      placement (first CI run)       -26.0        -148.8       n/a 
 p4    8ebd909      placement, pins spread         -37.4        -946         n/a       n/a      n/a       8,076      `p5 <p5_slvt_repair.rst>`_
 p5    8ebd909      placement, SLVT in repair      +3.1         0            n/a       n/a      n/a       8,076      `p5 <p5_slvt_repair.rst>`_
 c2    8ebd909      clock tree and hold repair     0            0            0 (SS)    n/a      n/a       15,646     `c2 <c2_corners.rst>`_
-r2    8ebd909      detailed route, GDS            +9.3         0            -9.7 (FF) 0        10        n/a        `c2 <c2_corners.rst>`_
+d1    8ebd909      detailed route, GDS            +9.3         0            -9.7 (FF) 0        10        n/a        `c2 <c2_corners.rst>`_
 p6    1eb3984      placement, macro gap           -0.5         -0.9         n/a       n/a      n/a       8,076      `f1 <f1_first_signoff.rst>`_
 f1    ecd502d      GDS and sign-off groups        -14.3        -68.2        -12.2     0        0         8,777      `f1 <f1_first_signoff.rst>`_
 f2    4ff5a4f      ECO, make signoff, clean       +8.5         0            +5.0 (FF) 0        0         8,894      `f2 <f2_clean_signoff.rst>`_
