@@ -218,15 +218,31 @@ proc clock_branch {pin} {
   return "ungated"
 }
 
+# A path's startpoint is the launching register's output pin, so its clock pin is
+# taken from the same cell.
+proc clock_pin_of_start {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [get_pins [$inst getName]/$name]
+    }
+  }
+  return ""
+}
+
 proc hold_clock_groups {file margin} {
   set groups {}
   set endpoints 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $margin] {
     set capture [clock_branch [get_property $path_end endpoint_clock_pin]]
-    set launch [clock_branch [get_property $path_end startpoint]]
+    set launch [clock_branch [clock_pin_of_start [get_property $path_end startpoint]]]
     set key [list $capture $launch]
-    set slack [sta::time_sta_ui [get_property $path_end slack]]
+    set slack [get_property $path_end slack]
     if {[dict exists $groups $key]} {
       lassign [dict get $groups $key] count worst
       dict set groups $key [list [expr {$count + 1}] [expr {min($worst, $slack)}]]

@@ -1,6 +1,11 @@
 # SCAN CHAINS
 # Chains 0 to 6 take the clk_core family (clk_core, clk_div2 and clk_div4 run as one
-# clock in shift), chain 7 takes hclk. Each chain is ordered by location. The two
+# clock in shift), chain 7 takes hclk. Each chain is ordered by location, and the flops
+# behind one register gate follow each other, so that most shift paths launch and
+# capture on the same gated net. Ordered flop by flop, a chain crossed from one gate's
+# sinks to another's or to an ungated leaf at nearly every step, and each crossing whose
+# capture clock came late at FF asked for hold buffers (4,806 endpoints within 10 ps at
+# FF on the 64-flow tree, three quarters of them scan inputs behind gates). The two
 # stages of a synchronizer stay next to each other, so that the first stage feeds only
 # the second and no chain ends on it.
 
@@ -65,6 +70,15 @@ proc next_flop {flop} {
   return [lindex $found 0]
 }
 
+# The register gate that drives a clock pin, or none.
+proc clock_gate {iterm} {
+  lassign [driver_of [$iterm getNet]] kind driver
+  if {$kind eq "cell" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
 # Scan cells in placement order: one cell a flop, or a synchronizer's two stages.
 set second_stages {}
 foreach inst [$block getInsts] {
@@ -93,24 +107,51 @@ foreach inst [$block getInsts] {
   if {[dict exists $pair $name]} {
     lappend cells [dict get $pair $name]
   }
-  lappend units($root) [list $x $y $cells]
+  lappend units($root) [list $x $y $cells [clock_gate [$inst findITerm CLK]]]
 }
 
-# Order along vertical strips, each swept upwards in bands that turn at each end.
-proc sweep {units} {
+# Order along vertical strips, each swept upwards in bands that turn at each end. The
+# flops of one gate go as a group at their centroid, in sweep order among themselves.
+proc sweep_key {x y} {
   global band
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $unit]
-  }
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc sweep_order {keyed} {
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+    lappend ordered {*}[lindex $entry 2]
   }
   return $ordered
+}
+
+proc sweep {units} {
+  set keyed {}
+  set groups {}
+  foreach unit $units {
+    lassign $unit x y cells gate
+    if {$gate eq ""} {
+      lappend keyed [concat [sweep_key $x $y] [list [list $unit]]]
+    } else {
+      dict lappend groups $gate $unit
+    }
+  }
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set inner {}
+    foreach unit $members {
+      lassign $unit x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend inner [concat [sweep_key $x $y] [list [list $unit]]]
+    }
+    set count [llength $members]
+    lappend keyed [concat [sweep_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+                     [list [sweep_order $inner]]]
+  }
+  return [sweep_order $keyed]
 }
 
 proc stitch {index units} {
