@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan check-flavours check-macro-clocks gated-share reset-ack random-start picture clock-report scan-shift four-state signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan place-paths check-flavours check-macro-clocks gated-share reset-ack random-start picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -115,6 +115,9 @@ early: place
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+place-paths: place
+	$(OPENROAD) scripts/place_paths.tcl
 
 check-flavours: final
 	$(OPENROAD) scripts/check_flavours.tcl
