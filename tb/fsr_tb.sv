@@ -1791,9 +1791,12 @@ module fsr_tb;
     int all[$];
     int counts[$];
     int switch_cycle;
-    watchdog_cycles = 200000;
     first_core_start(0);
     probe_flows();
+    // Both per-flow loops switch pages for every flow, and each switch waits out scheduler
+    // passes of four cycles a flow, so a turn costs about 1,100 cycles and 27 more for each
+    // flow (123,863 cycles in all at 48 flows, 189,178 at 64). The bound is 1.5 times that.
+    watchdog_cycles = 20000 + num_flows * (1600 + 40 * num_flows);
     pick_flows(13, all);
     flow_x = all[0];
     for (int i = 1; i < 13; i++) others.push_back(all[i]);
@@ -2282,9 +2285,14 @@ module fsr_tb;
     start_acc = model.acc[flow_x];
     $display("INFO flow %0d acc %0d at the switch to A, first idle expected after %0d visits", flow_x, start_acc, start_acc);
     foreach (all[i]) if (!model.acc_known[all[i]]) bench_fail($sformatf("acc of flow %0d is not known at the switch", all[i]));
-    // X has eight times the positions of any other flow, and as large a share of the units
+    // The ingress brings a unit of 3.25 rows every 7.5 cycles on average, and a flow on 2
+    // positions takes 2 rows every 320 cycles. In a traffic list of 140 entries every other
+    // flow is offered one unit in 1,050 cycles, half what it takes, so the buffer stays far
+    // below full. X fills the rest of the list (76 entries at 64 flows), about 4.8 times what
+    // its 16 positions take, so it always has rows queued. Its own admissions at a full FIFO
+    // stay undecided in the model, so the idle counts only when it falls inside a unit.
     traffic_flows = all;
-    for (int k = 0; k < 7; k++) traffic_flows.push_back(flow_x);
+    while (traffic_flows.size() < 140) traffic_flows.push_back(flow_x);
     traffic_on = 1;
     start = cycle;
     while (model.flows[flow_x].exact_idles == 0 && cycle < start + 24 * (start_acc + 40)) core_wait(20);
