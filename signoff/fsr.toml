@@ -43,6 +43,15 @@ files = ["model/fsr_model.sv", "tb/fsr_page_b_tb.sv"]
 plusargs = ["+seed=1"]
 timescale = "1ns/1ps"
 
+# Every flow active at the line rate, from a buffer filled to the last rows that admission
+# allows. The design's bench already holds the twelve runs that sign-off takes, so this
+# run stands here, where mutants and coverage run it and a release does not.
+[[extra_bench]]
+top = "fsr_tb"
+files = ["model/fsr_model.sv", "tb/fsr_tb.sv"]
+plusargs = ["+test=workload_all +seed=13"]
+timescale = "1ns/1ps"
+
 # MACROS
 # The kit's models OR each write into the old word, and fakeram7_64x28 has none.
 [[macro]]

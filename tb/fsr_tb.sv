@@ -1070,6 +1070,95 @@ module fsr_tb;
     $display("FIGURE data_blocks_per_cycle %0.4f", real'(data_blocks_window) / real'(window_end - window_start));
   endtask
 
+  // Sustained traffic on every flow, from a buffer filled to the last rows that admission
+  // allows. The bench cannot see the banks, so the rows held are read from FLOW.
+  task automatic sum_flow_rows(output int held, output int held_most);
+    bit err;
+    logic [31:0] data;
+    held = 0;
+    held_most = 0;
+    foreach (flows_used[i]) begin
+      ahb_read(A_FLOW + 12'(4 * flows_used[i]), data, err);
+      if (err) bench_fail($sformatf("FLOW[%0d] read got ERROR", flows_used[i]));
+      held += int'(data[3:0]) + int'(data[7:4]);
+      if (int'(data[3:0]) + int'(data[7:4]) > held_most) held_most = int'(data[3:0]) + int'(data[7:4]);
+    end
+  endtask
+
+  task automatic test_workload_all();
+    int counts[$];
+    int start;
+    int held;
+    int held_most;
+    int certain;
+    int dropped;
+    int traffic_cycles = 16000;
+    bit err;
+    logic [31:0] data;
+    real rate;
+    watchdog_cycles = 40000;
+    first_core_start(0);
+    probe_flows();
+    pick_flows(num_flows, flows_used);
+    foreach (flows_used[i]) counts.push_back(0);
+    for (int p = 0; p < POSITIONS; p++) counts[p % num_flows]++;
+    cal_assign_random(0, flows_used, counts);
+    rate_clear(0);
+    foreach (flows_used[i]) rate_build[0][flows_used[i]] = RATE_WORD_GO;
+    write_page(0);
+
+    // full buffer
+    request_switch(0);
+    wait_sched_ready();
+    ready_watch = 1;
+    foreach (flows_used[i]) begin
+      push_unit(flows_used[i], 16);
+      push_unit(flows_used[i], 16);
+    end
+    while (in_queue.size() > 0) core_wait(1);
+    core_wait(100);
+    model.settle();
+    sum_flow_rows(held, held_most);
+    $display("INFO buffer filled: %0d of %0d rows held, %0d to %0d units refused, longest in_ready low %0d cycles", held, FIFO_ROWS * num_flows, model.count_low[CNT_DROP], model.count_high[CNT_DROP], ready_low_max);
+    if (ready_low_max > 8) bench_fail($sformatf("in_ready low for %0d cycles while the buffer filled", ready_low_max));
+    ready_low_max = 0;
+
+    // The 160 positions ask 2.0 blocks a cycle and the mix brings 13.6 blocks in 7.8 words
+    // (1.74 a cycle), so the ingress sets the rate. With list entries in step with positions
+    // every flow is offered 87% of what it takes, and the goal of 1.5625 is 90% of the ingress.
+    release_switch();
+    traffic_flows.delete();
+    foreach (flows_used[i]) for (int k = 0; k < counts[i]; k++) traffic_flows.push_back(flows_used[i]);
+    traffic_count_pct = '{20, 20, 60};
+    traffic_on = 1;
+    start = cycle;
+    window_start = start + 2000;
+    core_wait(traffic_cycles);
+    window_end = cycle;
+    sum_flow_rows(held, held_most);
+    traffic_on = 0;
+    ready_watch = 0;
+    drain(flows_used);
+
+    ahb_read(A_CNT + 12'(4 * CNT_DROP), data, err);
+    if (err) bench_fail("CNT_DROP read got ERROR");
+    check_counters();
+    check_status();
+    certain = 0;
+    dropped = 0;
+    foreach (flows_used[i]) begin
+      certain += model.flows[flows_used[i]].certain;
+      dropped += model.flows[flows_used[i]].dropped;
+    end
+    rate = real'(data_blocks_window) / real'(window_end - window_start);
+    $display("INFO all %0d flows: %0d data blocks in %0d cycles, %0.4f data blocks per cycle", num_flows, data_blocks_window, window_end - window_start, rate);
+    $display("INFO rows held at the end of the window: %0d in all, at most %0d in one flow", held, held_most);
+    $display("INFO drops: CNT_DROP %0d (model %0d to %0d), %0d units refused and %0d admitted for certain", data[15:0], model.count_low[CNT_DROP], model.count_high[CNT_DROP], dropped, certain);
+    $display("INFO ingress data blocks %0d, longest in_ready low with traffic %0d cycles", blocks_offered, ready_low_max);
+    if (rate < 1.5625) bench_fail($sformatf("%0.4f data blocks per cycle with all %0d flows active, below 1.5625", rate, num_flows));
+    if (ready_low_max > 8) bench_fail($sformatf("in_ready low for %0d cycles with traffic on every flow", ready_low_max));
+  endtask
+
   task automatic test_latency();
     int counts[$];
     bit err;
@@ -2322,6 +2411,7 @@ module fsr_tb;
     core_wait(16);
     case (test_name)
       "workload": test_workload();
+      "workload_all": test_workload_all();
       "latency": test_latency();
       "switch": test_switch();
       "core_reset": test_core_reset();
