@@ -77,12 +77,12 @@ module fsr_page_b_tb;
   // REGISTER MAP
   localparam logic [11:0] A_CTRL = 12'h004;
   localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_FLOW = 12'h100;
   localparam logic [11:0] A_CAL_A = 12'h400;
   localparam logic [11:0] A_CAL_B = 12'h500;
   localparam logic [11:0] A_RATE_A = 12'h600;
   localparam logic [11:0] A_RATE_B = 12'h700;
 
-  localparam int NUM_FLOWS = 48;
   localparam logic [27:0] RATE_WORD_GO = {4'd0, 1'b1, 3'd0, 4'd0, 16'hffff};
 
   // Flows whose page-B increments are read back on page A
@@ -90,6 +90,7 @@ module fsr_page_b_tb;
   int probe_base[3] = '{3, 5, 7};
 
   // RUN STATE
+  int num_flows = 0;   // found from the FLOW registers
   int seed = 1;
   int cycle = 0;
   int bench_errors = 0;
@@ -300,7 +301,7 @@ module fsr_page_b_tb;
       model.cal[page][w] = cal_build[page][w];
       model.cal_known[page][w] = 1;
     end
-    for (int f = 0; f < NUM_FLOWS; f++) begin
+    for (int f = 0; f < num_flows; f++) begin
       write_ok((page ? A_RATE_B : A_RATE_A) + 12'(4 * f), {4'd0, rate_build[page][f]});
       model.rate[page][f] = rate_build[page][f];
       model.rate_known[page][f] = 1;
@@ -317,7 +318,7 @@ module fsr_page_b_tb;
     for (int w = 0; w < CAL_WORDS; w++) cal_build[1][w] = 28'($urandom) & 28'h7ef_dfbf;
     foreach (probe_flows[i]) for (int k = 0; k < 8; k++) cal_set(1, positions[index++], probe_flows[i], 1);
     for (int k = 0; k < 8; k++) cal_set(1, positions[index++], 11, 0);
-    for (int f = 0; f < NUM_FLOWS; f++) if (f != 11 && f != 25 && f != 44) others.push_back(f);
+    for (int f = 0; f < num_flows; f++) if (f != 11 && f != 25 && f != 44) others.push_back(f);
     foreach (others[i]) for (int k = 0; k < 2; k++) cal_set(1, positions[index++], others[i], 1);
     foreach (others[i]) rate_build[1][others[i]] = rate_fixed(9 + 2 * i);
     foreach (probe_flows[i]) rate_build[1][probe_flows[i]] = rate_fixed(probe_base[i]);
@@ -332,8 +333,24 @@ module fsr_page_b_tb;
       cal_set(0, 20 * k + 6, 25, 1);
       cal_set(0, 20 * k + 12, 44, 1);
     end
-    for (int f = 0; f < NUM_FLOWS; f++) rate_build[0][f] = RATE_WORD_GO;
+    for (int f = 0; f < num_flows; f++) rate_build[0][f] = RATE_WORD_GO;
   endfunction
+
+  // FLOW COUNT
+  // FLOW[f] answers ERROR from f = NUM_FLOWS on, and 0x200 past the FLOW block always does
+  task automatic find_flows();
+    logic [31:0] data;
+    bit err = 0;
+    int start;
+    for (int f = 0; int'(A_FLOW) + 4 * f <= 'h200; f++) begin
+      ahb_transfer(A_FLOW + 12'(4 * f), 0, 0, data, err, start);
+      if (err) break;
+      num_flows++;
+    end
+    if (!err || num_flows == 0) bench_fail($sformatf("FLOW count not found (%0d registers answered OKAY)", num_flows));
+    model.num_flows = num_flows;
+    $display("INFO NUM_FLOWS %0d", num_flows);
+  endtask
 
   // PAGE SWITCH
   task automatic wait_core_registers();
@@ -373,7 +390,6 @@ module fsr_page_b_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model = new();
-    model.num_flows = NUM_FLOWS;
 
     // resets
     repeat (6) @(negedge hclk);
@@ -384,6 +400,7 @@ module fsr_page_b_tb;
     wait (model.core_up);
     requests_on = 1;
     wait_core_registers();
+    find_flows();
 
     // page B, every flow at its own fixed increment with an empty FIFO
     build_page_b();

@@ -93,9 +93,9 @@ module fsr_reset_ack_tb;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_CAL_A = 12'h400;
+  localparam logic [11:0] ADDR_FLOW = 12'h100;
   localparam logic [11:0] ADDR_RATE_A = 12'h600;
   localparam logic [31:0] ID_VALUE = 32'h4653_5201;
-  localparam int NUM_FLOWS = 48;
   localparam int CAL_WORDS = 40;
 
   // The refused write goes to the last calendar word, which holds a pattern that is read back
@@ -347,6 +347,9 @@ module fsr_reset_ack_tb;
   int to_ps = 120000;
   int step_ps = 100;
   int offsets;
+  int num_flows = 0;   // found from the FLOW registers
+  bit flow_error;
+  logic [31:0] flow_data;
 
   task automatic finish_bench();
     $display("STATUS read: %0d reset offsets, %0d OKAY with the right data (offsets %0.2f to %0.2f ns), %0d ERROR (%0d decided in hclk, %0d from the agent), %0d OKAY with wrong data",
@@ -389,7 +392,17 @@ module fsr_reset_ack_tb;
     rst_core_n = 1;
     repeat (10) @(posedge hclk);
     expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE);
-    for (int flow = 0; flow < NUM_FLOWS; flow++) expect_write(ADDR_RATE_A + 12'(4 * flow), 32'd0);
+
+    // FLOW[f] answers ERROR from f = NUM_FLOWS on, and 0x200 past the FLOW block always does
+    flow_error = 0;
+    for (int flow = 0; int'(ADDR_FLOW) + 4 * flow <= 'h200; flow++) begin
+      ahb_read(ADDR_FLOW + 12'(4 * flow), flow_error, flow_data);
+      if (flow_error) break;
+      num_flows++;
+    end
+    if (!flow_error || num_flows == 0) fail($sformatf("FLOW count not found (%0d registers answered OKAY)", num_flows));
+    $display("INFO NUM_FLOWS %0d", num_flows);
+    for (int flow = 0; flow < num_flows; flow++) expect_write(ADDR_RATE_A + 12'(4 * flow), 32'd0);
     for (int word = 0; word < CAL_WORDS; word++) expect_write(ADDR_CAL_A + 12'(4 * word), word == PROBE_WORD ? PROBE_VALUE : 32'd0);
 
     // TRIALS
