@@ -7,7 +7,8 @@ review. Rows S1 to S5 come from a second review of the queue, page and flow
 rules, and the plan and interface carry every fix. Rows T1 and T2 record two
 AHB reset cases settled while the RTL was written. Rows G1 to G3 come from
 the review of the release 1.1 plan (register clock gating), which read the
-requirements, the whole plan and the released design. Bench runs are named by
+requirements, the whole plan and the released design. Rows F1 to F5 come from
+the review of the release 1.2 plan (64 flows) in the same way. Bench runs are named by
 their ``+test=`` plusarg. Each multicycle exception has an assertion that its
 source holds over the window, in the unit that owns it.
 
@@ -223,3 +224,53 @@ source holds over the window, in the unit that owns it.
        OKAY with a wrong result, seen failing with the fault
        ``agent_result_reset``. ``make random-start`` runs the locked bench
        from random and all-ones starts with the assertions armed.
+   * - F1
+     - Sign-off's configuration held cell area to 8,790 um2 and synthesized
+       cells to 66,024, release 1.1's goals of a gated netlist below the
+       ungated one at 48 flows. At 64 flows the gated netlist is expected at
+       9,200 to 9,700 um2, so sign-off would fail on a goal that no longer
+       measures the gating.
+     - serious
+     - Both goals are retired in signoff/fsr.toml with the reason beside
+       them. The locked cell ceiling and die-area goal hold the size, and
+       logic power stays at most 21.0 mW.
+     - The goals check of the release run; the plan's size table by unit at
+       48, 56 and 64 flows (40,958, 45,910 and 49,766 cells).
+   * - F2
+     - Release 1.1's worst setup path is qctl's flush decision (``flush_flow``
+       selecting ``ccnt`` and ``en_active`` of one flow into ``flush_go`` and
+       on into every flow's ``used``), and ``page_act`` through ``en_active``
+       is of the same kind. Both grow by a third in load at 64 flows.
+     - serious
+     - The second flush check reads a registered one-hot flow and the two
+       enables registered in the first check cycle, and the counters take the
+       flush without the not-empty select, which only the walker start keeps.
+       The flush starts in the same cycle as before. Assertions check that
+       the registered terms equal the live selections.
+     - ``make place-paths`` on the placed database at SS; routed slack of
+       both paths in the run record.
+   * - F3
+     - At 64 flows the bench's accumulator run fails ("flow 3 never reached
+       its predicted idle burst with rows queued"): its calendar asks more
+       than the ingress delivers, so every FIFO drains. Its reassign run
+       takes 189,178 of its 200,000 watchdog cycles.
+     - serious
+     - The two runs take their offered load and time-out from the flow
+       count. Every other run and check is unchanged.
+     - The bench at 64 flows, every run passing; the mutant run on the
+       64-flow RTL.
+   * - F4
+     - The plan called 30,100 um2 release 1.0's outline. Release 1.0's die
+       is 29,522 um2, and the 64-flow die is larger in both directions.
+     - minor
+     - Wording corrected. The integration notes give the new rectangle.
+     - The floorplan check's outline figures in the run record.
+   * - F5
+     - The sustained workload uses 20 flows, so no run tests the 64-flow
+       operating point with the banks near full and admission refusing
+       units.
+     - minor
+     - A sustained run with all 64 flows active at the line rate, reporting
+       throughput, drops and the rows held in each bank.
+     - ``test=workload_all`` in the bench, with at least 1.5625 data blocks
+       per cycle and no admitted unit lost.
