@@ -4,13 +4,28 @@ Ooty-FSR integration notes
 Ooty-FSR (``fsr``) is a hard block, one per 100G line port, twelve on the
 chip. It sits between the demapper (west edge, across the ODU switch) and the
 FlexE shim (east edge), with its AHB-Lite port on the north edge and reset and
-test pins on the south edge. Since release 1.1 the core is 112.97 x 226.26 um,
+test pins on the south edge. Since release 1.2 the core is 118.908 x 238.140 um,
 twice as tall as wide, and the die adds 2.16 um on each side for the pins
-(117.29 x 230.58 um; release 1.0 was 122.58 x 240.84 um). The floorplan
+(123.228 x 242.460 um, 29,878 um2). The die is larger than release 1.0's
+(122.58 x 240.84 um) and release 1.1's (117.29 x 230.58 um) in both
+directions, so the block's slot on the chip must be redrawn. The floorplan
 script is release 1.0's, so each port keeps its edge and its place in the
 order along that edge; the pins are spread evenly over the shorter edges.
-The block is built with 48 flows. Port behaviour and registers are specified
+The block is built with 64 flows. Port behaviour and registers are specified
 in the interface document.
+
+Signal pins of release 1.2 by edge, from ``scripts/pin_summary.tcl`` on the
+placed database of run h1 (pins do not move after placement). Positions are
+pin centres in um from the die's lower left corner, along the edge.
+
+===== ==== ===== ================== ======= ================================
+edge  pins layer span               pitch   clock pin
+===== ==== ===== ================== ======= ================================
+west  140  M4    2.988 to 239.436   1.701   ``clk_core`` at y = 120.396
+east  143  M4    2.988 to 239.484   1.665
+north 96   M5    2.796 to 120.444   1.238   ``hclk`` at x = 60.972
+south 19   M5    5.292 to 117.948   6.259
+===== ==== ===== ================== ======= ================================
 
 Views
 -----
@@ -108,16 +123,17 @@ Register clock gates
 
 Since release 1.1 every group of eight or more flops that share a load
 enable is clocked through an integrated clock gate of its own (``fsr_icg``,
-an ASAP7 ICG cell that latches its enable while the clock is low). There are
-686 register gates besides the two divider gates, and 9,378 of the 9,524 flops
-that load on an enable (98.5%) sit behind one (``make gated-share``). A gated
+an ASAP7 ICG cell that latches its enable while the clock is low). At 64 flows
+there are 870 register gates in the RTL besides the two divider gates, and
+11,474 of the 11,717 flops that load on an enable (97.9%) sit behind one
+(``make gated-share``). A gated
 flop is clocked only in the cycles in which it loads.
 
 ========== ===== ============ ==========================================================
 unit       gates flops a gate groups
 ========== ===== ============ ==========================================================
-u_qctl     446   9 to 22      order-list words, counters by flow pair, free maps by 16 rows
-u_refill   157   9 to 22      ``acc``, ``inc_a`` and ``inc_b`` by flow, egress blocks by lane
+u_qctl     582   9 to 22      order-list words, counters by flow pair, free maps by 16 rows
+u_refill   205   9 to 22      ``acc``, ``inc_a`` and ``inc_b`` by flow, egress blocks by lane
 u_wgear    46    9 to 34      write queue entries by word, row assembly by lane
 u_buffer   20    12 to 32     write row and read capture, two gates a lane
 u_ahb      15    8 to 35      register file, counters, command and result words, rate port
@@ -135,8 +151,11 @@ u_sched    2     17           result sets of rate pages A and B
 - Enables come from registers of the gate's own clock. Scheduler results are
   registered in ``clk_core`` before they open the ``inc`` gates.
 - Each gate stands at the centroid of its sinks and is sized by its load
-  (LVT ICGx2 to ICGx5). A gate whose flops spread over more than 40 um has a
-  buffered subtree, and the others drive their flops directly.
+  (LVT ICGx2 to ICGx5), and drives its flops directly. Before the tree is
+  built, a gate whose sinks' clock slew is estimated over 42 ps at TT, or
+  whose flops spread over 40 um, is split in two by location; the copy has
+  the original's clock, enable and test enable nets. Run h1's layout has
+  1,236 register gates, 366 of them copies (304 in the refill).
 - The gates are tapped on the ungated tree of their own clock where their
   sinks meet the mean arrival of that clock's ungated registers. The 14 macro
   clock pins hang only on ungated nets (``make check-macro-clocks``).
