@@ -272,5 +272,8 @@ source holds over the window, in the unit that owns it.
      - minor
      - A sustained run with all 64 flows active at the line rate, reporting
        throughput, drops and the rows held in each bank.
-     - ``test=workload_all`` in the bench, with at least 1.5625 data blocks
-       per cycle and no admitted unit lost.
+     - ``test=workload_all``, an extra bench in signoff/fsr.toml (the design's
+       bench holds the 12 runs that sign-off allows), with at least 1.5625
+       data blocks per cycle and no admitted unit lost: 1.6303 on the RTL,
+       235 units refused and counted, 508 of 512 rows held when full. It
+       reports the rows of the whole buffer, not of each bank.

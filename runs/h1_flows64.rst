@@ -2,11 +2,13 @@ Run h1: release 1.2 at 64 flows, from synthesis to the final database
 ======================================================================
 
 Run h1 is ``make final`` from an empty build folder at commit c3bd6c8
-(``NUM_FLOWS`` = 64), built at 8 threads on this machine, and a second clean
-build of the same commit beside it (run h2) for repeatability. Two earlier
-builds of commit 1704e06 (before the scan chains kept each gate's flops
-together) were stopped at detailed routing once their tree-stage hold repair
-had been read; they are the "ungrouped chains" column below.
+(``NUM_FLOWS`` = 64), built at 8 threads on this machine, and run h2 is a
+second clean build of the same commit beside it for repeatability. Two
+earlier builds of commit 1704e06 (before the scan chains kept each gate's
+flops together) were stopped in detailed routing once their tree-stage hold
+repair had been read; they are the "ungrouped" column below. Run h1 reached
+the ECO's clock slew pass when the session ended, so it has no final
+database and no sign-off.
 
 Size and outline
 ----------------
@@ -90,7 +92,7 @@ pass                                    1.1 (48)     1.2, ungrouped 1.2 (h1)
 tree stage, hold at SS, 20 ps margin    1,953        1,835          882
 tree stage, hold at FF, 10 ps margin    6,634        5,918          2,248
 ECO hold pass at FF                     1,033        not built      666
-ECO hold pass after the slew split      353          not built      @@SLEWHOLD@@
+ECO hold pass after the slew split      353          not built      not run
 ======================================= ============ ============== ==========
 
 Release 1.1's tree-stage counts come from a rebuild of its commit 5cb10af
@@ -111,14 +113,50 @@ Before the routed tap pass, clk_core's sinks spread from 232.3 to 328.2 ps
 (95.9 ps) on the routed database. The late end is the write gearbox's word
 and half-row gates and two write-lane gates of the buffer; the early end is
 copied word gates of the write gearbox tapped on a trunk net. The pass moved
-13 gates and leaves to a predicted 73.3 ps. @@SKEW@@
+13 gates and leaves to a predicted 73.3 ps. The skew on the final database was not measured, because the build stopped in the slew pass.
 
 Repeatability
 -------------
 
-@@REPEAT@@
+Runs h1 and h2 are identical, byte for byte, in synth.v, floorplan.odb,
+pdn.odb, place.odb, cts_split.odb, cts_tree.odb, cts_slow.odb and cts.odb.
+Placement no longer runs ``optimize_mirroring``, which release 1.1's two
+builds (run g3) left different in one cell: the placer keeps its net boxes
+in a map keyed by object address and breaks ties between equal
+half-perimeters in that order. Run h2 was stopped in detailed routing,
+because two detailed routes at once need about 46 GB of the machine's 47,
+so routing and the ECO stages were not compared between two builds.
+
+ECO passes
+----------
+
+The routed tap pass (eco_clock) moved 13 gates and leaves. The setup pass
+took clk_core at SS from -7.4 ps (5 endpoints) to +5.4 ps with 85 buffers and
+5 resized cells. The hold pass at FF added 666 hold buffers; its detailed
+route stopped three times on pins without access (DRT-1231) and finished
+clean on the fourth attempt. The setup trim resized 4 cells, from +0.3 ps to
++8.4 ps estimated at SS. These are the ECO's own estimates on the extracted
+wires of each step.
+
+The slew pass read the trimmed, routed database at TT:
+
+::
+
+  before the split: worst register clock slew at TT 57.3 ps, 0 of 12895 pins over 60 ps
+  split u_refill/g_flow\[16\].gclk_inc_b_split43   57.3 ps  ICGx4: 6 sinks stay, 5 to slew_split_0
+  split u_refill/g_flow\[55\].gclk_inc_b           54.3 ps  ICGx3: 7 sinks stay, 3 to slew_split_1
+  split clknet_2_0__leaf_clk_div4_regs             55.9 ps  BUFx16f: 7 sinks stay, 6 to slew_split_2
+
+The tree stage therefore met the specification's 60 ps at TT on routed
+wires; the pass, whose target is 54 ps, still split three nets, against 19
+in release 1.1.
 
 Not done
 --------
 
-@@NOTDONE@@
+- The slew pass's route, the hold pass after it, the final database, the
+  views, sign-off, the release run and ``make handoff`` did not run.
+- Power, IR drop, insertion, crossing skew and slack by mode and corner at
+  64 flows are not measured.
+- The 64-flow sustained run reports rows held in the whole buffer, not per
+  bank.
