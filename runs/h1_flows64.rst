@@ -7,8 +7,8 @@ second clean build of the same commit beside it for repeatability. Two
 earlier builds of commit 1704e06 (before the scan chains kept each gate's
 flops together) were stopped in detailed routing once their tree-stage hold
 repair had been read; they are the "ungrouped" column below. Run h1 reached
-the ECO's clock slew pass when the session ended, so it has no final
-database and no sign-off.
+the route of the ECO's last hold pass when the session ended, so it has no
+final database and no sign-off.
 
 Size and outline
 ----------------
@@ -92,7 +92,7 @@ pass                                    1.1 (48)     1.2, ungrouped 1.2 (h1)
 tree stage, hold at SS, 20 ps margin    1,953        1,835          882
 tree stage, hold at FF, 10 ps margin    6,634        5,918          2,248
 ECO hold pass at FF                     1,033        not built      666
-ECO hold pass after the slew split      353          not built      not run
+ECO hold pass after the slew split      353          not built      69
 ======================================= ============ ============== ==========
 
 Release 1.1's tree-stage counts come from a rebuild of its commit 5cb10af
@@ -113,7 +113,7 @@ Before the routed tap pass, clk_core's sinks spread from 232.3 to 328.2 ps
 (95.9 ps) on the routed database. The late end is the write gearbox's word
 and half-row gates and two write-lane gates of the buffer; the early end is
 copied word gates of the write gearbox tapped on a trunk net. The pass moved
-13 gates and leaves to a predicted 73.3 ps. The skew on the final database was not measured, because the build stopped in the slew pass.
+13 gates and leaves to a predicted 73.3 ps. The skew on the final database was not measured, because the build stopped before it.
 
 Repeatability
 -------------
@@ -149,13 +149,15 @@ The slew pass read the trimmed, routed database at TT:
 
 The tree stage therefore met the specification's 60 ps at TT on routed
 wires; the pass, whose target is 54 ps, still split three nets, against 19
-in release 1.1.
+in release 1.1. The hold pass after it added 69 buffers (353 in release
+1.1) for 90 endpoints within 10 ps at FF, 77 of them behind write gearbox
+word and half-row gates.
 
 Not done
 --------
 
-- The slew pass's route, the hold pass after it, the final database, the
-  views, sign-off, the release run and ``make handoff`` did not run.
+- The route of the last hold pass, the final database, the views,
+  sign-off, the release run and ``make handoff`` did not run.
 - Power, IR drop, insertion, crossing skew and slack by mode and corner at
   64 flows are not measured.
 - The 64-flow sustained run reports rows held in the whole buffer, not per

@@ -27,9 +27,9 @@ FLOW and RATE word is mapped, the out-of-range flow error can no longer occur
 on the 6-bit field, and a unit refused near full occupancy is a counted drop.
 
 **State.** Run h1 (commit c3bd6c8, runs/h1_flows64.rst) built release 1.2
-from synthesis through detailed routing and the first four ECO passes. The
-clock slew pass and its hold pass, the final database, sign-off and the
-release run were not finished in this session, so release 1.2 is not signed
+from synthesis through detailed routing and every ECO pass up to the route of
+the last hold pass. The final database, sign-off and the release run were
+not finished in this session, so release 1.2 is not signed
 off and has no release commit. The figures below are h1's own reports (ECO
 estimates on extracted wires, not sign-off's), or the project's checks on the
 RTL at commit 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
@@ -48,7 +48,7 @@ RTL at commit 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
 | hold, func, FF | no violation | +10.0 ps estimated after the ECO hold pass | not signed off |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
 | clk_core skew at SS | 80 ps | 95.9 ps routed before the tap pass, 73.3 ps predicted after it | not signed off |
-| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF), ECO 666; slew hold pass not run | recorded |
+| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1) | recorded |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
 | logic power | at most 21.0 mW | not measured | open |
 | every other release 1.0 target | met | not measured | open |
@@ -86,7 +86,7 @@ are run h1's reports, as marked.
 | clock slew at TT | 96.3 ps before the slew pass (run g3), 53.5 ps after | 57.3 ps before the slew pass |
 | copies made by the slew pass | 16 gates, 3 leaf buffers | 2 gates, 1 leaf buffer |
 | hold buffers, tree stage SS / FF | 1,953 / 6,634 (rebuild of 5cb10af) | 882 / 2,248 |
-| hold buffers, ECO hold / after the slew split | 1,033 / 353 | 666 / not run |
+| hold buffers, ECO hold / after the slew split | 1,033 / 353 | 666 / 69 |
 
 Release 1.1's signed-off figures in full (power by kind, slack by mode and
 corner, insertion, crossing skew) are in runs/g4_slew_split.rst and in the
@@ -94,8 +94,8 @@ README at commit ad1f5a5.
 
 ## Open
 
-- Release 1.2 is not signed off: run h1 stopped in the ECO's clock slew pass
-  when the session ended. The slew hold pass, the final database, views,
+- Release 1.2 is not signed off: run h1 stopped in the route of the ECO's
+  last hold pass when the session ended. The final database, views,
   `make signoff SIGNOFF_ARGS=--record`, the release run and `make handoff`
   are still to run, and power, IR drop, insertion, crossing skew and the
   slack of both modes at every corner are not measured at 64 flows. The
