@@ -7,8 +7,7 @@ second clean build of the same commit beside it for repeatability. Two
 earlier builds of commit 1704e06 (before the scan chains kept each gate's
 flops together) were stopped in detailed routing once their tree-stage hold
 repair had been read; they are the "ungrouped" column below. Run h1 reached
-the route of the ECO's last hold pass when the session ended, so it has no
-final database and no sign-off.
+the final database; its sign-off is run h3 below.
 
 Size and outline
 ----------------
@@ -153,11 +152,38 @@ in release 1.1. The hold pass after it added 69 buffers (353 in release
 1.1) for 90 endpoints within 10 ps at FF, 77 of them behind write gearbox
 word and half-row gates.
 
+Sign-off (run h3)
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record``, whole, on a clean checkout of commit
+8352bbc beside the locked limits, on h1's build:
+
+::
+
+  ERROR faults       13 of 14 items passed
+          error gate_output_cut: the command fails without the fault: CLOCK REPORT FAIL (SS)
+  SIGNOFF FAIL fsr (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+  figures: synth_cells=49766 die_area_um2=29878 cell_area_um2=9083.1 power_mw=55.643
+           setup_slack_ns=0.008266 hold_slack_ns=0.002859 logic_power_mw=17.885
+
+The project's clock report on the final database, at SS::
+
+  clk_core   12689  11373   228.2   275.6   318.8   350.0    90.6    80.0
+  FAILED  clk_core skew 90.6 ps is over 80.0 ps
+  1238 gates clock 11470 sinks, sink mean furthest from its domain mean by -46.5 ps
+  at u_wgear/g_entry[2].g_word[3].u_icg_word/u_cell_split231
+  clk_core > clk_div2  worst -57.3 ps;  clk_div4 > clk_core  worst 57.2 ps
+
+Sign-off's own ``clocks`` group passed (16 items); the specification's 80 ps
+of skew within the domain is missed by the project's report, and the fault
+check fails on it. runs/signoff.csv is this run's. The scripts after the
+sign-off run did not finish before the session ended.
+
 Not done
 --------
 
-- The route of the last hold pass, the final database, the views,
-  sign-off, the release run and ``make handoff`` did not run.
+- clk_core skew (90.6 ps) is not fixed, so there is no release run and no
+  ``make handoff``.
 - Power, IR drop, insertion, crossing skew and slack by mode and corner at
   64 flows are not measured.
 - The 64-flow sustained run reports rows held in the whole buffer, not per

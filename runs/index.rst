@@ -31,8 +31,9 @@ g2    03c7e5e      ECO, final, before the trim    -2.2         -2.2         +2.4
 g3    bb5b5d3      whole sign-off, FAIL clocks    +1.5         0            +2.6 (FF) 0        0         7,980      `g3 <g3_gated_rebuild.rst>`_
 g4    2eb092f      slew split, sign-off PASS      +4.2         0            +3.9 (FF) 0        0         8,012      `g4 <g4_slew_split.rst>`_
 r2    5cb10af      release 1.1, sign-off PASS     +4.2         0            +3.9 (FF) 0        0         8,012      `r2 <r2_release.rst>`_
-h1    c3bd6c8      64 flows, ECO last hold pass   +8.4 (est.)  0            +10 (FF)  0        0         7,431      `h1 <h1_flows64.rst>`_
+h1    c3bd6c8      64 flows, final database       +8.3         0            +2.9      0        0         9,083      `h1 <h1_flows64.rst>`_
 h2    c3bd6c8      64 flows, twin to the tree     n/a          n/a          n/a       n/a      n/a       7,431      `h1 <h1_flows64.rst>`_
+h3    8352bbc      sign-off FAIL, clk_core skew   +8.3         0            +2.9      0        0         9,083      `h1 <h1_flows64.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for

@@ -10,10 +10,11 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of release 1.1 (run g4, 48 flows) by unit (macros grey, qctl
-green, refill red, write gearbox cyan, buffer orange, AHB unit brown,
-scheduler purple, unpacker blue), drawn by `make picture` from the final
-database. Release 1.2 has no final database yet, so its picture is not drawn.
+Final layout of run h1 (release 1.2 candidate, 64 flows) by unit (macros
+grey, qctl green, refill red, write gearbox cyan, buffer orange, AHB unit
+brown, scheduler purple, unpacker blue), drawn by `make picture` from the
+final database. The routed metal is in doc/layout_routed.png, and copies are
+in runs/h1_layout_*.png.
 
 ## Release 1.2: 64 flows (in progress, not signed off)
 
@@ -27,12 +28,21 @@ FLOW and RATE word is mapped, the out-of-range flow error can no longer occur
 on the 6-bit field, and a unit refused near full occupancy is a counted drop.
 
 **State.** Run h1 (commit c3bd6c8, runs/h1_flows64.rst) built release 1.2
-from synthesis through detailed routing and every ECO pass up to the route of
-the last hold pass. The final database, sign-off and the release run were
-not finished in this session, so release 1.2 is not signed
-off and has no release commit. The figures below are h1's own reports (ECO
-estimates on extracted wires, not sign-off's), or the project's checks on the
-RTL at commit 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
+to the final database and views. `make signoff SIGNOFF_ARGS=--record`, whole,
+on a clean checkout of commit 8352bbc with the locked limits beside it (run
+h3, same build) printed
+
+    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+
+Every other group passed, among them slack (36 items), clocks, power, ir,
+drc, lvs, gatesim, equiv, mutants and goals (7 of 7). `faults` failed because
+the fault `gate_output_cut` needs the project's clock report to pass on the
+clean database, and that report fails: clk_core skew at SS is 90.6 ps
+(228.2 to 318.8 ps) against the specification's 80 ps. Release 1.2 is
+therefore not signed off and has no release commit; the project's scripts
+after sign-off did not finish. Figures below are sign-off's in run h3 where
+it gives them, otherwise h1's reports or the checks on the RTL at commit
+5b37d0f (a local `.ci/run` on a clean clone, exit 0).
 
 | target | specification | release 1.2 (run h1 unless named) | state |
 |---|---|---|---|
@@ -44,14 +54,15 @@ RTL at commit 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
 | latency | exactly 11 cycles | 11 (bench, RTL) | met on RTL |
 | coverage of the RTL | 90% of lines and branches | 99.3% lines, 98.6% branches | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (`res_va` survives) | met |
-| setup, func, SS | no violation | +8.4 ps estimated after the setup trim | not signed off |
-| hold, func, FF | no violation | +10.0 ps estimated after the ECO hold pass | not signed off |
+| setup, func, worst of SS, TT, FF | no violation | +8.3 ps (sign-off, run h3) | met |
+| hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
-| clk_core skew at SS | 80 ps | 95.9 ps routed before the tap pass, 73.3 ps predicted after it | not signed off |
+| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass | missed |
 | hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1) | recorded |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
-| logic power | at most 21.0 mW | not measured | open |
-| every other release 1.0 target | met | not measured | open |
+| logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
+| cell area, die, core aspect | locked limits | 9,083.1 um2, 29,878 um2, 2.003 (run h3) | met |
+| every other release 1.0 target | met | sign-off groups above passed; crossing skew 57.3 ps at SS | met except clk_core skew |
 
 ## Releases
 
@@ -59,7 +70,7 @@ RTL at commit 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
 |---|---|---|---|---|
 | 1.0 | aeeab3e | 48 | SIGNOFF PASS, whole run (f4) and `--release` (r1) | runs/f4_closure.rst, runs/r1_release.rst |
 | 1.1 | 5cb10af | 48, register clock gating | SIGNOFF PASS, whole run (g4) and `--release` (r2) | runs/g4_slew_split.rst, runs/r2_release.rst |
-| 1.2 | none yet | 64 | not run | runs/h1_flows64.rst |
+| 1.2 | none yet | 64 | SIGNOFF FAIL on faults (clk_core skew 90.6 ps), run h3 | runs/h1_flows64.rst |
 
 A release is rebuilt from its own commit in a clean clone: `git checkout
 COMMIT`, then `make final` for its database and views, or `make signoff` for
@@ -76,13 +87,15 @@ are run h1's reports, as marked.
 |---|---|---|
 | flows | 48 | 64 |
 | synthesized cells, area | 40,958, 6,109.5 um2 | 49,766, 7,430.6 um2 |
-| placed cells | 52,243 (final) | 49,461 (placement) |
+| cell area at sign-off | 8,012 um2 | 9,083.1 um2 |
 | die | 117.29 x 230.58 um, 27,044 um2 | 123.228 x 242.460 um, 29,878 um2 |
 | register gates (RTL, layout) | 686, 702 | 870, 1,236 before the ECO |
-| power, logic power | 51.8 mW, 14.1 mW | not measured |
-| setup WNS func SS | +4.2 ps | +8.4 ps estimated after the trim |
-| hold WNS func FF | +3.9 ps | +10.0 ps estimated after the hold pass |
-| clk_core skew at SS | 74.2 ps | 95.9 ps routed before the tap pass, 73.3 ps predicted after |
+| power, logic power | 51.8 mW, 14.1 mW | 55.6 mW, 17.9 mW |
+| setup WNS (sign-off) | +4.2 ps | +8.3 ps |
+| hold WNS (sign-off) | +3.9 ps | +2.9 ps |
+| clk_core insertion at SS, min / mean / max | 230.9 / 267.9 / 305.1 ps | 228.2 / 275.6 / 318.8 ps |
+| clk_core skew at SS | 74.2 ps | 90.6 ps |
+| worst crossing skew at SS | 51.2 ps | 57.3 ps (clk_core to clk_div2) |
 | clock slew at TT | 96.3 ps before the slew pass (run g3), 53.5 ps after | 57.3 ps before the slew pass |
 | copies made by the slew pass | 16 gates, 3 leaf buffers | 2 gates, 1 leaf buffer |
 | hold buffers, tree stage SS / FF | 1,953 / 6,634 (rebuild of 5cb10af) | 882 / 2,248 |
@@ -94,12 +107,14 @@ README at commit ad1f5a5.
 
 ## Open
 
-- Release 1.2 is not signed off: run h1 stopped in the route of the ECO's
-  last hold pass when the session ended. The final database, views,
-  `make signoff SIGNOFF_ARGS=--record`, the release run and `make handoff`
-  are still to run, and power, IR drop, insertion, crossing skew and the
-  slack of both modes at every corner are not measured at 64 flows. The
-  integration notes' clock and power tables are still release 1.1's.
+- Release 1.2 is not signed off: clk_core skew on the final database is
+  90.6 ps at SS against 80 ps (project clock report, run h3), which fails
+  sign-off's `faults` group through the `gate_output_cut` fault's clean run.
+  The early end is copied write gearbox word gates (46.5 ps before the
+  domain mean at `u_wgear/g_entry[2].g_word[3]`), the late end the write
+  gearbox's word and half-row gates. The release run, `make handoff` and the
+  project's scripts after sign-off did not run, and the integration notes'
+  clock and power tables are still release 1.1's.
 - Each ECO detailed route of run h1 stopped on pins without access
   (DRT-1231) and was run again by flow/eco_route.sh, up to four times in the
   hold pass, whose limit is five attempts.
