@@ -39,5 +39,5 @@ h3    8352bbc      sign-off FAIL, clk_core skew   +8.3         0            +2.9
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
 register clock gating alone, under the review of its plan (rows G1 to G3 of
 doc/design_review.rst). Runs h1 and h2 belong to release 1.2 (64 flows, rows F1
-to F5); their slack is the ECO's estimate on extracted wires, and their area
+to F5); h1 and h3 give sign-off's slack and cell area, and h2's area
 is synthesis's.
