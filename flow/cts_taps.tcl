@@ -34,6 +34,11 @@ foreach gate [list $div2_gate $div4_gate] {
 }
 estimate_parasitics -placement
 
+# Pads (below) are clock buffers of one gate each, never taps for another.
+proc is_pad {inst} {
+  return [string match clkpad_* [$inst getName]]
+}
+
 proc sta_pins {iterms} {
   return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
@@ -61,7 +66,7 @@ proc tap_candidates {root} {
   set candidates {}
   foreach net [ungated_nets $root] {
     set driver [driver_of $net]
-    if {$driver eq ""} {
+    if {$driver eq "" || [is_pad [$driver getInst]]} {
       continue
     }
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -134,6 +139,37 @@ proc worst_offset {offsets} {
   return $worst
 }
 
+# Candidate taps: each driven net of a root's ungated tree with the
+# arrival and slew at each of its input pins. The pins of a long net arrive up to
+# 30 ps after its driver and with slews up to 110 ps, which slows a gate hung there,
+# so a move is predicted from the nearest pin. A gate goes only to a pin under 60 ps;
+# a pad, whose output edge is sharp whatever its input, to one under 100 ps.
+proc pad_candidates {root} {
+  set candidates {}
+  foreach net [ungated_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_pad [$driver getInst]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [lindex [sta_pins [list $iterm]] 0]
+      set slew [get_property $pin slew_max]
+      if {$slew > 100.0} {
+        continue
+      }
+      lappend points {*}[pin_location $iterm] [get_property $pin arrival_max_rise] $slew
+    }
+    if {[llength $points]} {
+      lappend candidates [list $net $points]
+    }
+  }
+  return $candidates
+}
+
 foreach pass {1 2 3} {
   array unset tap_count
   set offsets [gate_offsets]
@@ -175,6 +211,292 @@ foreach pass {1 2 3} {
     $pass [llength $register_gates] [worst_offset $offsets] $kept $returned]
 }
 puts [format "gate taps: worst sink offset %.1f ps after" [worst_offset [gate_offsets]]]
+
+# GATE PADS
+# The taps leave gates whose sinks sit far from the mean, because no net within reach
+# has the right arrival: on release 1.2's first build 56.9 ps after the taps here and
+# 95.9 ps of clk_core skew once routed, with write gearbox word gates at both ends.
+# A pad is a small clock buffer in front of one gate's clock pin, placed at the gate.
+# Its delay on placement wires at SS, one gate load, measured on three gates each of
+# that build: SLVT BUFx2 21 to 23 ps, LVT 25 to 38, RVT 31 to 34. Each pass looks,
+# for every gate more than 6 ps from its root's mean, at these changes and takes the
+# one whose predicted shift comes nearest to the offset, counting 3 ps for each new
+# cell: a pad in front of the gate, a faster or slower cell for the pad that drives it,
+# dropping that pad, or moving the input of the gate's pad chain to another net of the
+# ungated tree within 45 um, with or without a new pad. A late gate can so go to an
+# earlier net and be padded back to the mean. A change must promise 4 ps, a net takes
+# at most four moved chains a pass, and a change that leaves the sinks further from
+# the mean once the wires are estimated again is taken back.
+set pad_cells {BUFx2_ASAP7_75t_SL 22.0 BUFx2_ASAP7_75t_L 29.0 BUFx2_ASAP7_75t_R 33.0}
+set pad_limit 12.0
+set pad_count 0
+
+proc pad_delay {inst} {
+  global pad_cells
+  return [dict get $pad_cells [[$inst getMaster] getName]]
+}
+
+# The pad that drives a gate's clock pin, or an empty string.
+proc front_pad {gate} {
+  set driver [driver_of [[$gate findITerm CLK] getNet]]
+  if {$driver ne "" && [is_pad [$driver getInst]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+# The pin that a move reconnects: the first pad's input, or the gate's clock pin.
+proc chain_input {gate} {
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![is_pad [$driver getInst]]} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc add_pad {gate cell {location ""}} {
+  global block pad_count
+  incr pad_count
+  set clk [$gate findITerm CLK]
+  set net [$clk getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkpad_$pad_count]
+  set pad_net [odb::dbNet_create $block clknet_pad_$pad_count]
+  $pad_net setSigType CLOCK
+  $clk disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $clk connect $pad_net
+  if {$location eq ""} {
+    $pad setLocation {*}[$gate getLocation]
+  } else {
+    move_to $pad {*}$location
+  }
+  $pad setPlacementStatus PLACED
+}
+
+proc drop_pad {gate} {
+  set pad [front_pad $gate]
+  set clk [$gate findITerm CLK]
+  set in_net [[$pad findITerm A] getNet]
+  set pad_net [$clk getNet]
+  $clk disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $clk connect $in_net
+}
+
+proc move_chain {gate net} {
+  set iterm [chain_input $gate]
+  if {[[$iterm getNet] getName] ne [$net getName]} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc count_pads {} {
+  global block
+  set pads 0
+  foreach inst [$block getInsts] {
+    if {[is_pad $inst]} {
+      incr pads
+    }
+  }
+  return $pads
+}
+
+# Keeps the cheaper of the caller's best change and a new one.
+proc consider {cost shift action} {
+  upvar best best
+  if {$cost < [lindex $best 0]} {
+    set best [list $cost $shift $action]
+  }
+}
+
+# The best change for one gate: a list of cost, predicted shift and action.
+proc pad_choice {gate root_name offset candidates} {
+  global pad_cells tap_count
+  set want [expr {-$offset}]
+  set best [list [expr {abs($want)}] 0.0 none]
+  set front [front_pad $gate]
+  foreach {cell delay} $pad_cells {
+    consider [expr {abs($want - $delay) + 3.0}] $delay [list add $cell]
+    if {$front ne ""} {
+      set shift [expr {$delay - [pad_delay $front]}]
+      consider [expr {abs($want - $shift)}] $shift [list swap $cell]
+    }
+  }
+  if {$front ne ""} {
+    set shift [expr {-[pad_delay $front]}]
+    consider [expr {abs($want - $shift)}] $shift [list drop]
+  }
+  set input [chain_input $gate]
+  set now [get_property [sta_pins [list $input]] arrival_max_rise]
+  lassign [pin_location $input] x y
+  set own [[$input getNet] getName]
+  set below {}
+  foreach net [ungated_nets [[$gate findITerm GCLK] getNet]] {
+    dict set below [$net getName] 1
+  }
+  foreach candidate $candidates {
+    lassign $candidate net points
+    set name [$net getName]
+    if {$name eq $own || [dict exists $below $name] || [info exists tap_count($name)]} {
+      continue
+    }
+    set distance 1e9
+    set point {}
+    set arrival 0.0
+    set sharp 0
+    foreach {px py at slew} $points {
+      set d [expr {abs($px - $x) + abs($py - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set point [list $px $py]
+        set arrival $at
+        set sharp [expr {$slew <= 60.0}]
+      }
+    }
+    if {$distance > 45.0} {
+      continue
+    }
+    set shift [expr {$arrival + 0.3 * $distance - $now}]
+    if {$distance <= 20.0 && $sharp} {
+      consider [expr {abs($want - $shift) + 1.0}] $shift [list move $net "" {}]
+    }
+    foreach {cell delay} $pad_cells {
+      consider [expr {abs($want - $shift - $delay) + 4.0}] [expr {$shift + $delay}] [list move $net $cell $point]
+    }
+  }
+  return $best
+}
+
+# Undoes one change, the latest first.
+proc undo_change {gate undo} {
+  switch [lindex $undo 0] {
+    drop {
+      drop_pad $gate
+    }
+    swap {
+      [front_pad $gate] swapMaster [[ord::get_db] findMaster [lindex $undo 1]]
+    }
+    add {
+      add_pad $gate [lindex $undo 1] [lindex $undo 2]
+    }
+    move {
+      lassign $undo - net padded
+      if {$padded} {
+        drop_pad $gate
+      }
+      move_chain $gate $net
+    }
+  }
+}
+
+set offsets [gate_offsets]
+set batch 40
+foreach pass {1 2 3 4 5 6 7 8 9 10} {
+  array unset tap_count
+  foreach root_name {clk_core clk_div4 hclk} {
+    set candidates($root_name) [pad_candidates [$block findNet $root_name]]
+  }
+  # The worst gates first, so that they have the first pick of the nets.
+  set order {}
+  foreach {gate root_name offset} $offsets {
+    if {abs($offset) > $pad_limit} {
+      lappend order [list $gate $root_name $offset [expr {abs($offset)}]]
+    }
+  }
+  set changes {}
+  foreach item [lrange [lsort -real -decreasing -index 3 $order] 0 [expr {$batch - 1}]] {
+    lassign $item gate root_name offset
+    lassign [pad_choice $gate $root_name $offset $candidates($root_name)] cost shift action
+    if {[lindex $action 0] eq "none" || $cost > abs($offset) - 4.0} {
+      continue
+    }
+    set undo {}
+    switch [lindex $action 0] {
+      add {
+        add_pad $gate [lindex $action 1]
+        set undo [list drop]
+      }
+      swap {
+        set front [front_pad $gate]
+        set undo [list swap [[$front getMaster] getName]]
+        $front swapMaster [[ord::get_db] findMaster [lindex $action 1]]
+      }
+      drop {
+        set front [front_pad $gate]
+        set undo [list add [[$front getMaster] getName] [pin_location [$front findITerm A]]]
+        drop_pad $gate
+      }
+      move {
+        lassign $action - net cell point
+        set undo [list move [[chain_input $gate] getNet] [expr {$cell ne ""}]]
+        move_chain $gate $net
+        incr tap_count([$net getName])
+        if {$cell ne ""} {
+          add_pad $gate $cell $point
+        }
+      }
+    }
+    lappend changes $gate $root_name $offset [lindex $action 0] $undo
+  }
+  estimate_parasitics -placement
+
+  set kept 0
+  set returned 0
+  set returned_gates {}
+  foreach {gate root_name old_offset kind undo} $changes {
+    set offset [expr {[mean_arrival [gate_sinks $gate]] - $root_mean($root_name)}]
+    if {abs($offset) < abs($old_offset) - 1.0} {
+      incr kept
+      continue
+    }
+    incr returned
+    lappend returned_gates $gate
+    undo_change $gate $undo
+  }
+  estimate_parasitics -placement
+  # A pass that leaves the worst gate further out is undone whole: a change also moves
+  # the arrivals of the gates that share its nets.
+  set after [gate_offsets]
+  if {[worst_offset $after] > [worst_offset $offsets]} {
+    set index [llength $changes]
+    while {$index > 0} {
+      incr index -5
+      lassign [lrange $changes $index [expr {$index + 4}]] gate root_name old_offset kind undo
+      if {[lsearch -exact $returned_gates $gate] < 0} {
+        undo_change $gate $undo
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "gate pads pass %d: worst sink offset %.1f ps before, %.1f ps after, undone" \
+      $pass [worst_offset $offsets] [worst_offset $after]]
+    set offsets [gate_offsets]
+    set batch [expr {$batch / 2}]
+    if {$batch < 5} {
+      break
+    }
+    continue
+  }
+  puts [format "gate pads pass %d: worst sink offset %.1f ps before, %.1f ps after, %d changed, %d taken back, %d pads" \
+    $pass [worst_offset $offsets] [worst_offset $after] $kept $returned [count_pads]]
+  set offsets $after
+}
+detailed_placement
+estimate_parasitics -placement
+set offsets [gate_offsets]
+set outside 0
+foreach {gate root_name offset} $offsets {
+  if {abs($offset) > $pad_limit} {
+    incr outside
+  }
+}
+puts [format "gate pads: worst sink offset %.1f ps after, %d gates over %.0f ps, %d pads" \
+  [worst_offset $offsets] $outside $pad_limit [count_pads]]
 
 set core_mean $root_mean(clk_core)
 set core_candidates [tap_candidates [$block findNet clk_core]]

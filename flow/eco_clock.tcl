@@ -79,6 +79,23 @@ proc is_gate {inst} {
                 ![string match u_clkgen/* [$inst getName]]}]
 }
 
+# Pads are the clock buffers that the tree stage put in front of single gates
+# (flow/cts_taps.tcl); a move takes the whole chain, and no pad is a tap.
+proc is_pad {inst} {
+  return [string match clkpad_* [$inst getName]]
+}
+
+proc chain_input {gate} {
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![is_pad [$driver getInst]]} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -137,7 +154,7 @@ foreach net $tree {
     if {[is_gate $inst]} {
       set times [lmap sink [sinks_on [buffered_nets [[$inst findITerm GCLK] getNet]]] {arrival_of $sink}]
       lappend all_times {*}$times
-      dict set groups [$inst getName]/CLK [list [$inst findITerm CLK] $times 0 gate]
+      dict set groups [$inst getName]/CLK [list [chain_input $inst] $times 0 gate]
     }
   }
   if {[llength $direct]} {
@@ -163,12 +180,12 @@ note [format "clk_core sinks %d, min / mean / max %.1f / %.1f / %.1f ps, skew %.
 set taps {}
 foreach net $tree {
   set driver [driver_of $net]
-  if {$driver eq "" || $net eq [$block findNet clk_core]} {
+  if {$driver eq "" || $net eq [$block findNet clk_core] || [is_pad [$driver getInst]]} {
     continue
   }
   set points {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [get_property [sta_pin $iterm] slew_max] > 60.0} {
       continue
     }
     lappend points {*}[pin_xy $iterm] [arrival_of $iterm]
@@ -197,6 +214,12 @@ dict for {key group} $groups {
 set order [lsort -real -decreasing -index 1 $order]
 note "groups outside the window of [format %.1f $bottom] to [format %.1f $top] ps: [llength $order]"
 
+# A pad's shift of its gate's sinks, as the tree stage measured it on placement
+# wires: the sinks move a few ps less than the pad's own delay, because the gate
+# then sees a sharper clock edge.
+set pad_cells {BUFx2_ASAP7_75t_SL 17.0 BUFx2_ASAP7_75t_L 24.0 BUFx2_ASAP7_75t_R 28.0}
+set pads 0
+
 take_snapshot
 global_route -start_incremental
 set moves 0
@@ -220,7 +243,7 @@ foreach item $order {
   # Nets below the group's own clock pin cannot feed it.
   set below {}
   set inst [$iterm getInst]
-  set out [expr {$kind eq "gate" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  set out [expr {$kind eq "gate" && ![is_pad $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
   foreach net [buffered_nets [$out getNet]] {
     dict set below [$net getName] 1
   }
@@ -252,6 +275,38 @@ foreach item $order {
       set best_shift $shift
     }
   }
+  # An early gate can also take a pad in front of its clock pin.
+  set pad_cell ""
+  if {$kind eq "gate" && $lo < $bottom} {
+    foreach {cell delay} $pad_cells {
+      set new_cost [expr {[excess [expr {$lo + $delay}] [expr {$hi + $delay}]] + 1.0}]
+      if {$new_cost < $best_cost - 2.0} {
+        set best_cost $new_cost
+        set best ""
+        set pad_cell $cell
+        set best_shift $delay
+      }
+    }
+  }
+  if {$pad_cell ne ""} {
+    set gate [$block findInst [string range $key 0 end-4]]
+    incr pads
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clkpad_eco_$pads]
+    set pad_net [odb::dbNet_create $block clknet_pad_eco_$pads]
+    $pad_net setSigType CLOCK
+    set clk [$gate findITerm CLK]
+    set net [$clk getNet]
+    $clk disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $clk connect $pad_net
+    $pad setLocation {*}[$gate getLocation]
+    $pad setPlacementStatus PLACED
+    dict set groups $key [list $iterm [lmap t $times {expr {$t + $best_shift}}] $fixed $kind]
+    note [format "  %-60s %-4s %6.1f to %6.1f  padded with %s, predicted %+.1f ps" \
+      $key $kind $lo $hi $pad_cell $best_shift]
+    continue
+  }
   if {$best eq ""} {
     note [format "  %-60s %-4s %6.1f to %6.1f  stays: no net within %.0f um brings it closer" \
       $key $kind $lo $hi $radius]
@@ -271,15 +326,18 @@ set predicted {}
 dict for {key group} $groups {
   lappend predicted {*}[lindex $group 1]
 }
-note [format "moves %d; predicted clk_core min / max %.1f / %.1f ps, skew %.1f ps" $moves \
+note [format "moves %d, pads %d; predicted clk_core min / max %.1f / %.1f ps, skew %.1f ps" $moves $pads \
   [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] \
   [expr {[tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted]}]]
 set handle [open $report w]
 puts $handle [join $log_lines \n]
 close $handle
 
-# Nets whose pins changed lose their wires and get new guides; flow/eco_route.sh
-# routes them again.
+# New pads are legalized with every other cell locked. Nets whose pins changed lose
+# their wires and get new guides; flow/eco_route.sh routes them again.
+if {$pads} {
+  place_changes
+}
 set nets [clear_changed_nets $report]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/eco_clock_congestion.rpt
