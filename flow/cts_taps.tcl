@@ -48,9 +48,27 @@ proc gate_sinks {gate} {
   return [sta_pins [register_pins_on [ungated_nets [[$gate findITerm GCLK] getNet]]]]
 }
 
-# The root net above a gate's clock pin, through clock buffers.
+# A group is a register gate or a leaf buffer of the ungated tree: its clock input
+# (CLK or A), its output (GCLK or Y) and its sinks.
+proc clock_in {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  return $iterm
+}
+
+proc clock_out {inst} {
+  set iterm [$inst findITerm GCLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm Y]
+  }
+  return $iterm
+}
+
+# The root net above a group's clock input, through clock buffers.
 proc parent_root {gate} {
-  set net [[$gate findITerm CLK] getNet]
+  set net [[clock_in $gate] getNet]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
@@ -212,21 +230,25 @@ foreach pass {1 2 3} {
 }
 puts [format "gate taps: worst sink offset %.1f ps after" [worst_offset [gate_offsets]]]
 
-# GATE PADS
+# GATE AND LEAF PADS
 # The taps leave gates whose sinks sit far from the mean, because no net within reach
-# has the right arrival: on release 1.2's first build 56.9 ps after the taps here and
-# 95.9 ps of clk_core skew once routed, with write gearbox word gates at both ends.
-# A pad is a small clock buffer in front of one gate's clock pin, placed at the gate.
-# Its delay on placement wires at SS, one gate load, measured on three gates each of
-# that build: SLVT BUFx2 21 to 23 ps, LVT 25 to 38, RVT 31 to 34. Each pass looks,
-# for every gate more than 6 ps from its root's mean, at these changes and takes the
-# one whose predicted shift comes nearest to the offset, counting 3 ps for each new
-# cell: a pad in front of the gate, a faster or slower cell for the pad that drives it,
-# dropping that pad, or moving the input of the gate's pad chain to another net of the
-# ungated tree within 45 um, with or without a new pad. A late gate can so go to an
-# earlier net and be padded back to the mean. A change must promise 4 ps, a net takes
-# at most four moved chains a pass, and a change that leaves the sinks further from
-# the mean once the wires are estimated again is taken back.
+# has the right arrival, and the builder leaves leaves of ungated registers early:
+# on release 1.2's first build (run h1) the worst gate was 56.9 ps from its root's
+# mean after the taps, the builder's earliest leaves 40 ps before it, and clk_core
+# skew 95.9 ps once routed. A pad is a small clock buffer in front of one group's
+# clock input (a register gate's CLK or a leaf buffer's A), placed beside it. Its
+# delay on placement wires at SS, one gate load, measured on three gates each of
+# that build: SLVT BUFx2 21 to 23 ps, LVT 25 to 38, RVT 31 to 34. Each pass takes the
+# 40 groups furthest from their root's mean, those over 12 ps, and for each the
+# change whose predicted shift comes nearest to its offset, counting 3 ps for each
+# new cell: a pad in front of it, a faster or slower cell for the pad that drives it,
+# dropping that pad, or moving the input of its pad chain to the nearest pin of
+# another net of the ungated tree within 45 um, with or without a new pad there. A
+# late gate can so go to an earlier net and be padded back to the mean. A change must
+# promise 4 ps, a net takes one moved chain a pass, a change that leaves its sinks
+# further from the mean once the wires are estimated again is taken back, and a pass
+# that widens the spread of the clk_core register clock pins by more than 1 ps over
+# the best so far is undone whole and followed by one of half the size.
 set pad_cells {BUFx2_ASAP7_75t_SL 22.0 BUFx2_ASAP7_75t_L 29.0 BUFx2_ASAP7_75t_R 33.0}
 set pad_limit 12.0
 set pad_count 0
@@ -236,18 +258,25 @@ proc pad_delay {inst} {
   return [dict get $pad_cells [[$inst getMaster] getName]]
 }
 
-# The pad that drives a gate's clock pin, or an empty string.
+proc group_sinks {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [gate_sinks $inst]
+  }
+  return [sta_pins [register_pins_on [list [[clock_out $inst] getNet]]]]
+}
+
+# The pad that drives a group's clock input, or an empty string.
 proc front_pad {gate} {
-  set driver [driver_of [[$gate findITerm CLK] getNet]]
+  set driver [driver_of [[clock_in $gate] getNet]]
   if {$driver ne "" && [is_pad [$driver getInst]]} {
     return [$driver getInst]
   }
   return ""
 }
 
-# The pin that a move reconnects: the first pad's input, or the gate's clock pin.
+# The pin that a move reconnects: the first pad's input, or the group's clock input.
 proc chain_input {gate} {
-  set iterm [$gate findITerm CLK]
+  set iterm [clock_in $gate]
   while {1} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq "" || ![is_pad [$driver getInst]]} {
@@ -260,7 +289,7 @@ proc chain_input {gate} {
 proc add_pad {gate cell {location ""}} {
   global block pad_count
   incr pad_count
-  set clk [$gate findITerm CLK]
+  set clk [clock_in $gate]
   set net [$clk getNet]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkpad_$pad_count]
   set pad_net [odb::dbNet_create $block clknet_pad_$pad_count]
@@ -279,7 +308,7 @@ proc add_pad {gate cell {location ""}} {
 
 proc drop_pad {gate} {
   set pad [front_pad $gate]
-  set clk [$gate findITerm CLK]
+  set clk [clock_in $gate]
   set in_net [[$pad findITerm A] getNet]
   set pad_net [$clk getNet]
   $clk disconnect
@@ -294,6 +323,72 @@ proc move_chain {gate net} {
     $iterm disconnect
     $iterm connect $net
   }
+}
+
+# Leaf buffers of the ungated trees: a buffer, neither a pad nor the root's own, whose
+# net clocks registers directly and nothing but registers, gates and pads. A leaf that
+# also feeds a macro's buffer or a divider gate stays as built.
+proc leaf_buffers {} {
+  global block div2_gate div4_gate
+  set leaves {}
+  foreach root_name {clk_core clk_div4 hclk} {
+    foreach net [ungated_nets [$block findNet $root_name]] {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]] || [is_pad [$driver getInst]] ||
+          [llength [register_pins_on [list $net]]] == 0} {
+        continue
+      }
+      set fixed 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || $inst eq $div2_gate || $inst eq $div4_gate ||
+            ([is_clock_buffer $inst] && ![is_pad $inst])} {
+          set fixed 1
+        }
+      }
+      if {!$fixed} {
+        lappend leaves [$driver getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Spread of the clk_core register clock pins, gated and ungated: the skew that the
+# clock report judges, without the register gates themselves, the macros, and the
+# registers behind the divider gates, which are tapped only after the pads.
+proc core_spread {} {
+  set divided {}
+  foreach pin [all_registers -clock {clk_div2 clk_div4} -clock_pins] {
+    dict set divided [get_full_name $pin] 1
+  }
+  set low 1e9
+  set high -1e9
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock] ||
+        [dict exists $divided [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [expr {$high - $low}]
+}
+
+# Offsets of every register gate and leaf buffer from their root's register mean.
+proc group_offsets {leaves} {
+  global root_mean
+  set offsets [gate_offsets]
+  foreach leaf $leaves {
+    set root_name [[parent_root $leaf] getName]
+    lappend offsets $leaf $root_name [expr {[mean_arrival [group_sinks $leaf]] - $root_mean($root_name)}]
+  }
+  return $offsets
 }
 
 proc count_pads {} {
@@ -337,7 +432,7 @@ proc pad_choice {gate root_name offset candidates} {
   lassign [pin_location $input] x y
   set own [[$input getNet] getName]
   set below {}
-  foreach net [ungated_nets [[$gate findITerm GCLK] getNet]] {
+  foreach net [ungated_nets [[clock_out $gate] getNet]] {
     dict set below [$net getName] 1
   }
   foreach candidate $candidates {
@@ -395,7 +490,11 @@ proc undo_change {gate undo} {
   }
 }
 
-set offsets [gate_offsets]
+set leaves [leaf_buffers]
+puts "leaf buffers that can take a pad: [llength $leaves]"
+set offsets [group_offsets $leaves]
+set best_spread [core_spread]
+puts [format "clk_core register spread %.1f ps before the pads" $best_spread]
 set batch 40
 foreach pass {1 2 3 4 5 6 7 8 9 10} {
   array unset tap_count
@@ -450,7 +549,7 @@ foreach pass {1 2 3 4 5 6 7 8 9 10} {
   set returned 0
   set returned_gates {}
   foreach {gate root_name old_offset kind undo} $changes {
-    set offset [expr {[mean_arrival [gate_sinks $gate]] - $root_mean($root_name)}]
+    set offset [expr {[mean_arrival [group_sinks $gate]] - $root_mean($root_name)}]
     if {abs($offset) < abs($old_offset) - 1.0} {
       incr kept
       continue
@@ -462,8 +561,9 @@ foreach pass {1 2 3 4 5 6 7 8 9 10} {
   estimate_parasitics -placement
   # A pass that leaves the worst gate further out is undone whole: a change also moves
   # the arrivals of the gates that share its nets.
-  set after [gate_offsets]
-  if {[worst_offset $after] > [worst_offset $offsets]} {
+  set after [group_offsets $leaves]
+  set spread [core_spread]
+  if {$spread > $best_spread + 1.0} {
     set index [llength $changes]
     while {$index > 0} {
       incr index -5
@@ -473,30 +573,31 @@ foreach pass {1 2 3 4 5 6 7 8 9 10} {
       }
     }
     estimate_parasitics -placement
-    puts [format "gate pads pass %d: worst sink offset %.1f ps before, %.1f ps after, undone" \
-      $pass [worst_offset $offsets] [worst_offset $after]]
-    set offsets [gate_offsets]
+    puts [format "gate pads pass %d: worst offset %.1f ps before, %.1f ps after, spread %.1f ps, undone" \
+      $pass [worst_offset $offsets] [worst_offset $after] $spread]
+    set offsets [group_offsets $leaves]
     set batch [expr {$batch / 2}]
     if {$batch < 5} {
       break
     }
     continue
   }
-  puts [format "gate pads pass %d: worst sink offset %.1f ps before, %.1f ps after, %d changed, %d taken back, %d pads" \
-    $pass [worst_offset $offsets] [worst_offset $after] $kept $returned [count_pads]]
+  puts [format "gate pads pass %d: worst offset %.1f ps before, %.1f ps after, spread %.1f ps, %d changed, %d taken back, %d pads" \
+    $pass [worst_offset $offsets] [worst_offset $after] $spread $kept $returned [count_pads]]
   set offsets $after
+  set best_spread [expr {min($best_spread, $spread)}]
 }
 detailed_placement
 estimate_parasitics -placement
-set offsets [gate_offsets]
+set offsets [group_offsets $leaves]
 set outside 0
 foreach {gate root_name offset} $offsets {
   if {abs($offset) > $pad_limit} {
     incr outside
   }
 }
-puts [format "gate pads: worst sink offset %.1f ps after, %d gates over %.0f ps, %d pads" \
-  [worst_offset $offsets] $outside $pad_limit [count_pads]]
+puts [format "gate pads: worst offset %.1f ps after, %d groups over %.0f ps, %d pads, clk_core register spread %.1f ps" \
+  [worst_offset $offsets] $outside $pad_limit [count_pads] [core_spread]]
 
 set core_mean $root_mean(clk_core)
 set core_candidates [tap_candidates [$block findNet clk_core]]

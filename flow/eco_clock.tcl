@@ -15,9 +15,14 @@ set_thread_count 8
 #
 # A move is predicted from the arrival at the nearest pin of the new net plus 0.3 ps
 # a micron of wire to the group's clock pin, within 45 um, and a net takes at most
-# two moved groups. A group whose own spread is wider than the window, a leaf that
-# also clocks a macro or a divider gate, and the divider gates themselves stay as
-# built. The clock report judges the result on the final database.
+# two moved groups. A pin whose slew is over 60 ps is no tap: on release 1.2's first
+# build (run h1) the gates moved to fifth-level nets, whose far pins had slews over
+# 100 ps in the tree stage's estimate, came 14 to 32 ps later than predicted. A group that
+# starts before the window and that no move brings in takes a pad (a small clock
+# buffer, as in the tree stage) in front of its clock input, which is legalized with
+# every other cell locked. A group whose own spread is wider than the window, a leaf
+# that also clocks a macro or a divider gate, and the divider gates themselves stay
+# as built. The clock report judges the result on the final database.
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
 set window [expr {[info exists ::env(SKEW_WINDOW)] ? $::env(SKEW_WINDOW) : 70.0}]
 set radius 45.0
@@ -87,6 +92,9 @@ proc is_pad {inst} {
 
 proc chain_input {gate} {
   set iterm [$gate findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$gate findITerm A]
+  }
   while {1} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq "" || ![is_pad [$driver getInst]]} {
@@ -163,7 +171,7 @@ foreach net $tree {
     set driver [driver_of $net]
     if {$driver ne "" && [is_buffer [$driver getInst]]} {
       set inst [$driver getInst]
-      dict set groups [$inst getName]/A [list [$inst findITerm A] $times $fixed leaf]
+      dict set groups [$inst getName]/A [list [chain_input $inst] $times $fixed leaf]
     }
   }
 }
@@ -275,9 +283,9 @@ foreach item $order {
       set best_shift $shift
     }
   }
-  # An early gate can also take a pad in front of its clock pin.
+  # An early group can also take a pad in front of its clock input.
   set pad_cell ""
-  if {$kind eq "gate" && $lo < $bottom} {
+  if {$lo < $bottom} {
     foreach {cell delay} $pad_cells {
       set new_cost [expr {[excess [expr {$lo + $delay}] [expr {$hi + $delay}]] + 1.0}]
       if {$new_cost < $best_cost - 2.0} {
@@ -289,12 +297,12 @@ foreach item $order {
     }
   }
   if {$pad_cell ne ""} {
-    set gate [$block findInst [string range $key 0 end-4]]
+    set gate [$block findInst [regsub {/(CLK|A)$} $key ""]]
     incr pads
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clkpad_eco_$pads]
     set pad_net [odb::dbNet_create $block clknet_pad_eco_$pads]
     $pad_net setSigType CLOCK
-    set clk [$gate findITerm CLK]
+    set clk [$gate findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
     set net [$clk getNet]
     $clk disconnect
     [$pad findITerm A] connect $net
