@@ -183,10 +183,14 @@ source holds over the window, in the unit that owns it.
        Gates are sized by load and placed at their sinks' centroid, spread
        gates get a buffered subtree, the builder works on the root nets, and
        each gate is then tapped where its sinks meet the ungated register mean
-       of its clock. One gate drives 8 to 35 flops, and the write row and the
-       read capture have ten gates each. On the routed database a clock tap
-       pass (flow/eco_clock.tcl) moves any gate or leaf whose sinks lie
-       outside a 70 ps window around the ``clk_core`` mean. After the setup
+       of its clock. Since release 1.2, pad passes follow the taps: a small
+       clock buffer in front of a gate or of a leaf buffer of ungated
+       registers, or a move of its pad chain to another net, for the groups
+       furthest from the mean, judged by the spread of every ``clk_core``
+       register clock pin. One gate drives 8 to 35 flops, and the write row
+       and the read capture have ten gates each. On the routed database a
+       clock tap pass (flow/eco_clock.tcl) moves or pads any gate or leaf
+       whose sinks lie outside a 70 ps window around the ``clk_core`` mean. After the setup
        trim, a slew pass (flow/eco_slew.tcl) splits each register clock net
        over 54 ps at TT: a copy of its gate or leaf buffer, on the same
        inputs, drives the far cluster of its sinks. A hold pass at FF

@@ -34,10 +34,14 @@ r2    5cb10af      release 1.1, sign-off PASS     +4.2         0            +3.9
 h1    c3bd6c8      64 flows, final database       +8.3         0            +2.9      0        0         9,083      `h1 <h1_flows64.rst>`_
 h2    c3bd6c8      64 flows, twin to the tree     n/a          n/a          n/a       n/a      n/a       7,431      `h1 <h1_flows64.rst>`_
 h3    8352bbc      sign-off FAIL, clk_core skew   +8.3         0            +2.9      0        0         9,083      `h1 <h1_flows64.rst>`_
+h4    728e74a      tree-stage pad trials          n/a          n/a          n/a       n/a      n/a       n/a        `h4 <h4_gate_pads.rst>`_
+h5    728e74a      64 flows, pads, in progress    -6.4 (GRT)   -11.6 (GRT)  0 (GRT)   0        n/a       n/a        `h4 <h4_gate_pads.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
 register clock gating alone, under the review of its plan (rows G1 to G3 of
 doc/design_review.rst). Runs h1 and h2 belong to release 1.2 (64 flows, rows F1
 to F5); h1 and h3 give sign-off's slack and cell area, and h2's area
-is synthesis's.
+is synthesis's. Run h4 tried versions of the tree stage's pad passes on run
+h1's tree database (commits 69e9242 and 728e74a hold the two that were
+built); run h5 builds commit 728e74a from that database on.

@@ -1,0 +1,92 @@
+Runs h4 and h5: gate and leaf pads in the tree stage
+=====================================================
+
+Run h1 (commit c3bd6c8) built release 1.2 to the final database, and sign-off
+(run h3) failed only because the project's clock report read ``clk_core`` skew
+at SS of 90.6 ps against the specification's 80 ps. Run h4 is a series of
+trials of the tree stage's last step (flow/cts_taps.tcl) on run h1's own
+tree database (``cts_tree.odb``, commit c3bd6c8), one change at a time, each
+judged by ``scripts/clock_report.tcl`` with wires estimated from placement
+(``CLOCK_SPEF=placement``). Run h5 is the build of commit 728e74a from that
+same tree database on.
+
+Cause read from run h1
+----------------------
+
+- The clock report on h1's tree-stage database (``cts.odb``, wires estimated)
+  already reads 101.4 ps of ``clk_core`` skew at SS (243.9 / 287.0 /
+  345.3 ps), the routed database 95.9 ps, the final one 90.6 ps. The routed
+  offsets of the 1,229 ``clk_core`` gates follow the estimated ones to
+  +1.8 ps on average (standard deviation 7.5 ps, -13.2 to +19.8 ps), so the
+  skew is made in the tree stage, not in routing.
+- The routed clock tap pass of run h1 (flow/eco_clock.tcl) predicted 73.3 ps
+  after 13 moves and got 91.1 ps on its own database; the later ECO passes
+  left it at 90.4 to 90.8 ps. Gates it moved to fifth-level nets of the tree
+  came 14 to 32 ps later than predicted.
+- After the three tap passes, the worst gate's sinks are 56.9 ps from their
+  root's mean (estimate). On h1's routed database the early end of the
+  domain is the builder's own leaves of ungated registers (``clkbuf_leaf_51``,
+  ``_77``, ``_80``, ``_98`` of ``clk_core_regs``, 37 to 41 ps before the
+  mean) and copied write gearbox word gates; the late end is write gearbox
+  word gates, write-lane gates of the buffer and qctl ``count`` gates.
+- The tap passes predict a move from the new net's driver, but the far pins of
+  the long upper nets arrive up to 30 ps after their driver with slews up to
+  110 ps. In the trial database of commit 69e9242 the taps had hung up to
+  15 pins on a fifth-level net (``clknet_5_17__leaf_clk_core``), whose pins
+  then saw 153 ps slews; the write gearbox word gate there
+  (``u_wgear/g_entry[3].g_word[4]``) took its edge at 272 ps, 65 ps after the
+  net's driver, and its own delay to its sinks was 56 ps instead of about 45.
+
+Trials (run h4)
+---------------
+
+Each line is one version of the pad passes that follow the three tap passes;
+the worst offset is the stage's own figure (largest distance of a gate's
+sinks, later also of a leaf's registers, from their root's mean), the skew
+is the clock report's at SS on the stage's database.
+
+======================================================== ============= ============ =====
+version                                                  worst offset  skew at SS   pads
+======================================================== ============= ============ =====
+taps only (run h1's ``cts.odb``)                         56.9          101.4        0
+pads for every gate over 6 ps, moves from the driver     85.9          not read     32
+worst 40 first, one move a net a pass, pass undone       49.4          not read     23
+moves from the nearest pin, gate pins under 60 ps slew   27.0          72.3         36
+pad moves to pins under 100 ps (commit 69e9242)          27.7          69.0         37
+tap passes held to 3 moved gates a net (not kept)        50.3          not read     2
+leaf buffers padded as well                              26.3          63.1         36
+judged by a spread with the divided registers (not kept) 29.1          56.7         59
+passes judged by the register spread (commit 728e74a)    23.9          59.7         62
+======================================================== ============= ============ =====
+
+The commit 728e74a version reads 248.7 / 287.5 / 308.4 ps at SS (59.7 ps)
+and 147.9 / 170.9 / 202.4 ps at FF (54.5 ps), with crossing skew at most
+42.3 ps at SS, on placement wires. A pad adds 21 to 42 ps at its gate's clock
+pin, measured on three gates for each of six buffers; over 12 pads the sinks
+moved on average 4.9 ps less than the pad's nominal delay, because the gate
+then sees a sharper edge. The version judged by a spread that also counted
+the registers behind the divider gates, which are tapped only after the pads,
+read a spread of 204 ps from them and was corrected. Holding the
+tap passes to three moved gates a net left 204 groups over 12 ps, because the
+gates that need early taps sit in a few places (write gearbox, buffer write
+lanes) and then have no net within reach; it was not kept.
+
+Build (run h5)
+--------------
+
+Commit 728e74a, build started from run h1's tree database (synthesis to
+``cts_tree.odb`` are unchanged and identical to run h1's), eight threads.
+
+- Pad passes: worst offset 23.9 ps, 190 groups still over 12 ps, 62 pads,
+  spread of the ``clk_core`` register clock pins in the stage (OCV derates in)
+  from 99.1 to 56.5 ps, the same figures as the trial at four threads.
+- Hold buffers of the tree stage: 717 at SS (run h1: 882) and 2,040 at FF
+  (run h1: 2,248).
+- A second build of the same commit from the same tree database, also at
+  eight threads, wrote a ``cts_slow.odb`` and a ``cts.odb`` identical byte
+  for byte to run h5's. It stopped there, because two detailed routes at once
+  need about 46 of the machine's 47 GB.
+- Global route: ``clk_core`` setup -6.4 ps (TNS -11.6 ps) at SS, hold 0
+  (run h1: -5.4 ps, TNS -10.9 ps).
+
+Figures from detailed routing on follow as the stages finish.
