@@ -44,6 +44,17 @@ after sign-off did not finish. Figures below are sign-off's in run h3 where
 it gives them, otherwise h1's reports or the checks on the RTL at commit
 5b37d0f (a local `.ci/run` on a clean clone, exit 0).
 
+**Skew fix, in progress.** Run h1's skew is made in the tree stage: its own
+estimate already read 101.4 ps, and the routed gates stay within 7.5 ps
+(one standard deviation) of it. Commit 728e74a adds pad passes to the tree
+stage (flow/cts_taps.tcl): a small clock buffer in front of a register gate
+or a leaf buffer of ungated registers, or a move of its pad chain, for the
+groups furthest from the mean, each pass judged by the spread of every
+`clk_core` register clock pin. On run h1's tree database (trials of run h4,
+runs/h4_gate_pads.rst) the clock report then reads 59.7 ps at SS and 54.5 ps
+at FF on placement wires, with 62 pads. Run h5 builds that commit from the
+tree stage on; its routed and sign-off figures are not in yet.
+
 | target | specification | release 1.2 (run h1 unless named) | state |
 |---|---|---|---|
 | flows | 48 to 64, planned 64 | 64 | met |
@@ -57,7 +68,7 @@ it gives them, otherwise h1's reports or the checks on the RTL at commit
 | setup, func, worst of SS, TT, FF | no violation | +8.3 ps (sign-off, run h3) | met |
 | hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
-| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass | missed |
+| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4) | missed in h1; open |
 | hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1) | recorded |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
 | logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
@@ -107,30 +118,36 @@ README at commit ad1f5a5.
 
 ## Open
 
-- Release 1.2 is not signed off: clk_core skew on the final database is
+- Release 1.2 is not signed off: clk_core skew on run h1's final database is
   90.6 ps at SS against 80 ps (project clock report, run h3), which fails
   sign-off's `faults` group through the `gate_output_cut` fault's clean run.
   The early end is copied write gearbox word gates (46.5 ps before the
-  domain mean at `u_wgear/g_entry[2].g_word[3]`), the late end the write
-  gearbox's word and half-row gates. The release run, `make handoff` and the
-  project's scripts after sign-off did not run, and the integration notes'
-  clock and power tables are still release 1.1's.
+  domain mean at `u_wgear/g_entry[2].g_word[3]`) and the builder's earliest
+  leaves of ungated registers, the late end the write gearbox's word and
+  half-row gates. The tree stage's pad passes (commit 728e74a) bring the
+  estimate to 59.7 ps; run h5, the build of that commit, has not yet reached
+  the final database. The release run, `make handoff` and the project's
+  scripts after sign-off did not run, and the integration notes' clock and
+  power tables are still release 1.1's.
 - Each ECO detailed route of run h1 stopped on pins without access
   (DRT-1231) and was run again by flow/eco_route.sh, up to four times in the
   hold pass, whose limit is five attempts.
-- clk_core skew on the routed database is 95.9 ps before the ECO's tap pass.
-  The late end is the write gearbox's word and half-row gates; the tree stage
-  does not bring it under 80 ps by itself. Those gates' sinks also take most
-  of the ECO hold pass's 666 buffers (320 of 592 endpoints), because their
-  data come from ungated registers that are clocked earlier. Not fixed in the
-  tree stage.
+- In run h1, clk_core skew on the routed database was 95.9 ps before the
+  ECO's tap pass, and the write gearbox's word and half-row gates at the late
+  end took most of the ECO hold pass's 666 buffers (320 of 592 endpoints),
+  because their data come from ungated registers that are clocked earlier.
+  The tap passes had hung up to 15 gates on one fifth-level net of the tree,
+  whose far pins then saw 150 ps slews. The pad passes leave those taps as
+  they are and balance around them; the taps themselves were not changed.
 - Repeatability: two clean builds of commit c3bd6c8 at 8 threads (runs h1
   and h2) are identical from synthesis to the tree stage's final database
   (synth.v, floorplan, power grid, placement, gate split, tree, taps and
-  hold). Routing and the ECO stages were not compared, because two detailed
-  routes at once need about 46 GB of the machine's 47 and the second build
-  was stopped. The placement difference of release 1.1 came from
-  `optimize_mirroring`, which is no longer run.
+  hold), and two builds of commit 728e74a from the same tree database wrote
+  identical pad and hold stages. Routing and the ECO stages were not
+  compared, because two detailed routes at once need about 46 GB of the
+  machine's 47 and the second build was stopped each time. The placement
+  difference of release 1.1 came from `optimize_mirroring`, which is no
+  longer run.
 - The 64-flow sustained run (`workload_all`) reports the rows held in the
   whole buffer, not in each bank, because the bench sees no bank. It stands
   in signoff/fsr.toml as an extra bench, since the design's bench already has
