@@ -161,8 +161,12 @@ README at commit ad1f5a5.
   the launching register's output pin. Commit c3bd6c8 fixed both, and run
   h1's reports come from the fixed procedure.
 - The page-B bench's check that it found the flow count in the FLOW registers
-  was not seen failing on a bad input; the same check in the
-  reset-acknowledge bench was.
+  was seen failing once, by hand: with tests/cases/flow_registers_error.patch
+  (every FLOW word answers ERROR) applied to commit 854537a, `fsr_page_b_tb`
+  built by Verilator as sign-off builds its benches and run with `+seed=1`
+  printed "FLOW count not found (0 registers answered OKAY)" and BENCH FAIL.
+  The patch is not a sign-off fault: the design's bench fails on it as well,
+  so sign-off's fault list would not show which bench caught it.
 - The reset sweep crosses only long core resets, eight hclk phases and one
   kind of refused write (to the active page), and never `hresetn`.
 - Mutants: `res_va` stuck at 1 (rtl/fsr_sched.sv, loop filter results)
