@@ -32,11 +32,25 @@ if [ "$pass" = clock ]; then
   done
 fi
 
-openroad -exit -no_init flow/eco_$pass.tcl
-nets=$(cat $dir/eco_${pass}_nets.txt)
-if [ "$nets" -eq 0 ]; then
-  echo "the $pass repair changed no net"
-  cp $dir/eco_${pass}_placed.odb $dir/$to.odb
+# One round: the pass's script reads the database $1 (with its SPEF) and writes
+# $2_placed.odb and $2_nets.txt, which flow/eco_route.sh routes into $3.odb.
+round() {
+  CLOCK_FROM=$1 CLOCK_TO=$2 openroad -exit -no_init flow/eco_$pass.tcl
+  nets=$(cat $dir/$2_nets.txt)
+  if [ "$nets" -eq 0 ]; then
+    echo "the $pass repair changed no net"
+    cp $dir/$2_placed.odb $dir/$3.odb
+  else
+    flow/eco_route.sh $2_placed $3
+  fi
+}
+
+# The clock pass runs twice, the second time on the first round's routed and
+# extracted database, because a moved group's new wires are known only once routed.
+if [ "$pass" = clock ]; then
+  round $from eco_clock_first eco_clock_first
+  ECO_DB=eco_clock_first openroad -exit -no_init flow/eco_spef.tcl
+  round eco_clock_first eco_clock $to
 else
-  flow/eco_route.sh eco_${pass}_placed $to
+  round $from eco_$pass $to
 fi

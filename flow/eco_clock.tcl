@@ -14,8 +14,11 @@ set_thread_count 8
 # pins change are destroyed and routed again by flow/eco_route.sh.
 #
 # A move is predicted from the arrival at the nearest pin of the new net plus 0.3 ps
-# a micron of wire to the group's clock pin, within 45 um, and a net takes at most
-# two moved groups. A pin whose slew is over 60 ps is no tap: on release 1.2's first
+# a micron of wire to the group's clock pin, within 45 um, less 0.25 ps for each ps
+# by which the new pin's slew is sharper than the old one: the group's own cell is
+# that much faster. Run h5's first clock pass, without that term, moved a leaf buffer
+# off a pin with a 169 ps slew and it came 31 ps earlier than predicted. A net takes
+# at most two moved groups. A pin whose slew is over 60 ps is no tap: on release 1.2's first
 # build (run h1) the gates moved to fifth-level nets, whose far pins had slews over
 # 100 ps in the tree stage's estimate, came 14 to 32 ps later than predicted. A group that
 # starts before the window and that no move brings in takes a pad (a small clock
@@ -25,17 +28,22 @@ set_thread_count 8
 # as built. The clock report judges the result on the final database.
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
 set window [expr {[info exists ::env(SKEW_WINDOW)] ? $::env(SKEW_WINDOW) : 70.0}]
+# flow/eco.sh runs the pass twice: from the routed database, then from the first
+# round's routed and extracted result.
+set from [expr {[info exists ::env(CLOCK_FROM)] ? $::env(CLOCK_FROM) : "route"}]
+set to [expr {[info exists ::env(CLOCK_TO)] ? $::env(CLOCK_TO) : "eco_clock"}]
 set radius 45.0
 set wire_delay 0.3
+set slew_delay 0.25
 set net_limit 2
 
-read_db $build_dir/route.odb
+read_db $build_dir/$from.odb
 read_libraries SS
 source $platform/setRC.tcl
 set_dont_use [concat $dont_use_cells $flop_dont_use_cells]
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 file mkdir $build_dir/reports
-read_spef $build_dir/route.spef
+read_spef $build_dir/$from.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -44,7 +52,7 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 set block [ord::get_db_block]
-set report $build_dir/reports/eco_clock.txt
+set report $build_dir/reports/$to.txt
 set log_lines {}
 proc note {text} {
   global log_lines
@@ -196,7 +204,7 @@ foreach net $tree {
     if {[$iterm isOutputSignal] || [get_property [sta_pin $iterm] slew_max] > 60.0} {
       continue
     }
-    lappend points {*}[pin_xy $iterm] [arrival_of $iterm]
+    lappend points {*}[pin_xy $iterm] [arrival_of $iterm] [get_property [sta_pin $iterm] slew_max]
   }
   dict set taps [$net getName] $points
 }
@@ -247,6 +255,7 @@ foreach item $order {
   }
   set own_net [$iterm getNet]
   set now [arrival_of $iterm]
+  set now_slew [get_property [sta_pin $iterm] slew_max]
   lassign [pin_xy $iterm] x y
   # Nets below the group's own clock pin cannot feed it.
   set below {}
@@ -265,17 +274,19 @@ foreach item $order {
     }
     set distance 1e9
     set at 0.0
-    foreach {px py arrival} $points {
+    set at_slew 0.0
+    foreach {px py arrival slew} $points {
       set d [expr {abs($px - $x) + abs($py - $y)}]
       if {$d < $distance} {
         set distance $d
         set at $arrival
+        set at_slew $slew
       }
     }
     if {$distance > $radius} {
       continue
     }
-    set shift [expr {$at + $wire_delay * $distance - $now}]
+    set shift [expr {$at + $wire_delay * $distance - $now - $slew_delay * ($now_slew - $at_slew)}]
     set new_cost [excess [expr {$lo + $shift}] [expr {$hi + $shift}]]
     if {$new_cost < $best_cost - 2.0} {
       set best_cost $new_cost
@@ -287,6 +298,8 @@ foreach item $order {
   set pad_cell ""
   if {$lo < $bottom} {
     foreach {cell delay} $pad_cells {
+      # The pad's own edge, about 20 ps, also speeds up the group's cell.
+      set delay [expr {$delay - $slew_delay * max(0.0, $now_slew - 20.0)}]
       set new_cost [expr {[excess [expr {$lo + $delay}] [expr {$hi + $delay}]] + 1.0}]
       if {$new_cost < $best_cost - 2.0} {
         set best_cost $new_cost
@@ -348,8 +361,8 @@ if {$pads} {
 }
 set nets [clear_changed_nets $report]
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/eco_clock_congestion.rpt
-write_db $build_dir/eco_clock_placed.odb
-set handle [open $build_dir/eco_clock_nets.txt w]
+  -congestion_report_file $build_dir/reports/${to}_congestion.rpt
+write_db $build_dir/${to}_placed.odb
+set handle [open $build_dir/${to}_nets.txt w]
 puts $handle $nets
 close $handle
