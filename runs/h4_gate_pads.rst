@@ -89,4 +89,23 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
 - Global route: ``clk_core`` setup -6.4 ps (TNS -11.6 ps) at SS, hold 0
   (run h1: -5.4 ps, TNS -10.9 ps).
 
-Figures from detailed routing on follow as the stages finish.
+- Detailed route: 0 violations. The routed clock pass (flow/eco_clock.tcl,
+  wires extracted, no OCV derates) read ``clk_core`` at SS 237.3 / 274.5 /
+  326.3 ps, 89.0 ps of skew, against 59.7 ps in the tree stage's estimate.
+  The late end is seven leaf buffers of ungated registers on one fourth-level
+  net, ``clknet_4_3_0_clk_core_regs``: its driver stands at (53, 83) um and
+  those leaves 25 to 45 um away at x = 10 to 32 um, y = 97 to 126 um. Routed,
+  they take their edge 50 to 55 ps after the driver with 164 to 179 ps slews;
+  the estimate had 21 ps and 79 to 84 ps. The two near leaves on the same net
+  take theirs after 5 ps.
+- First clock pass (commit 728e74a, one round): nine moves, the seven leaves
+  to other nets, predicted 70.0 ps. Its routed result read 207.6 / 275.2 /
+  308.1 ps, 100.4 ps: the late end was gone, but one leaf
+  (``clkbuf_leaf_14_clk_core_regs``), moved off a pin with a 169 ps slew, came
+  31 ps earlier than predicted, because its own buffer was faster on the
+  sharper edge. Its ECO detailed route stopped twice on pins without access
+  (DRT-1231) on nets it had not touched. The build was stopped there.
+- Commit 23e57aa: the clock pass counts the slew it gains (0.25 ps a ps) and
+  runs twice, the second time on the first round's routed database. The build
+  goes on from the routed database with it.
+
