@@ -94,9 +94,9 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   326.3 ps, 89.0 ps of skew, against 59.7 ps in the tree stage's estimate.
   The late end is seven leaf buffers of ungated registers on one fourth-level
   net, ``clknet_4_3_0_clk_core_regs``: its driver stands at (53, 83) um and
-  those leaves 25 to 45 um away at x = 10 to 32 um, y = 97 to 126 um. Routed,
-  they take their edge 50 to 55 ps after the driver with 164 to 179 ps slews;
-  the estimate had 21 ps and 79 to 84 ps. The two near leaves on the same net
+  those leaves 43 to 71 um from it (Manhattan) at x = 10 to 32 um, y = 97 to
+  126 um. Routed, they take their edge 50 to 55 ps after the driver with 164
+  to 179 ps slews; the estimate had about 20 ps and 79 to 84 ps. The two near leaves on the same net
   take theirs after 5 ps.
 - First clock pass (commit 728e74a, one round): nine moves, the seven leaves
   to other nets, predicted 70.0 ps. Its routed result read 207.6 / 275.2 /
