@@ -53,7 +53,13 @@ groups furthest from the mean, each pass judged by the spread of every
 `clk_core` register clock pin. On run h1's tree database (trials of run h4,
 runs/h4_gate_pads.rst) the clock report then reads 59.7 ps at SS and 54.5 ps
 at FF on placement wires, with 62 pads. Run h5 builds that commit from the
-tree stage on; its routed and sign-off figures are not in yet.
+tree stage on. Routed, it read 89.0 ps at SS: seven leaf buffers at the far
+end of one fourth-level net of the builder's tree take their edge 50 to 55 ps
+after its driver with 164 to 179 ps slews, against about 20 ps estimated.
+The routed clock pass moved them, but one came 31 ps earlier than predicted
+(100.4 ps). Commit 23e57aa makes that pass count the slew a move gains and
+run twice; run h5 goes on from the routed database with it, and its final and
+sign-off figures are not in yet.
 
 | target | specification | release 1.2 (run h1 unless named) | state |
 |---|---|---|---|
