@@ -107,5 +107,23 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   (DRT-1231) on nets it had not touched. The build was stopped there.
 - Commit 23e57aa: the clock pass counts the slew it gains (0.25 ps a ps) and
   runs twice, the second time on the first round's routed database. The build
-  goes on from the routed database with it.
+  went on from the routed database with it. First round: the same nine
+  groups moved (the seven leaves, the write-lane gate ``g_write_lane[2]``
+  and an early leaf), predicted 69.9 ps; its ECO route stopped twice on the
+  same two pins as before (``u_refill/acc[374]/D``, ``u_qctl/order[3327]/SE``,
+  DRT-1231) and passed on the third attempt. Second round, on the routed and
+  extracted result: 238.6 / 274.6 / 308.0 ps, one leaf 1 ps before the
+  window, no change. The clock report on that database (extracted wires, no
+  OCV derates):
+
+  ======== ============================= ====== ========================
+  corner   clk_core min / mean / max     skew   worst crossing skew
+  ======== ============================= ====== ========================
+  SS       238.6 / 274.6 / 308.0         69.5   55.6 (clk_div4 > clk_core)
+  FF       138.5 / 165.1 / 200.9         62.4   42.3 (clk_div4 > clk_core)
+  ======== ============================= ====== ========================
+
+  ``CLOCK REPORT PASS`` at SS and at FF. The ECO passes for setup, hold, the
+  trim and the slew split follow; in run h1 they moved ``clk_core`` skew by
+  less than 1 ps.
 

@@ -58,8 +58,11 @@ end of one fourth-level net of the builder's tree take their edge 50 to 55 ps
 after its driver with 164 to 179 ps slews, against about 20 ps estimated.
 The routed clock pass moved them, but one came 31 ps earlier than predicted
 (100.4 ps). Commit 23e57aa makes that pass count the slew a move gains and
-run twice; run h5 goes on from the routed database with it, and its final and
-sign-off figures are not in yet.
+run twice; from the routed database again, run h5's clock pass then read
+69.5 ps at SS (238.6 / 274.6 / 308.0 ps) and 62.4 ps at FF, crossing skew at
+most 55.6 ps, and the project's clock report passed at both corners on that
+database. The ECO passes after it, the final database and sign-off have not
+run yet.
 
 | target | specification | release 1.2 (run h1 unless named) | state |
 |---|---|---|---|
