@@ -77,7 +77,7 @@ run yet.
 | setup, func, worst of SS, TT, FF | no violation | +8.3 ps (sign-off, run h3) | met |
 | hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
-| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4) | missed in h1; open |
+| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4); run h5 after the routed clock pass: 69.5 ps at SS, 62.4 ps at FF | missed in h1; final database of h5 not yet built |
 | hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1) | recorded |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
 | logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
