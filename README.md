@@ -140,7 +140,16 @@ README at commit ad1f5a5.
   power tables are still release 1.1's.
 - Each ECO detailed route of run h1 stopped on pins without access
   (DRT-1231) and was run again by flow/eco_route.sh, up to four times in the
-  hold pass, whose limit is five attempts.
+  hold pass, whose limit is five attempts. In run h5 the stops repeat exactly:
+  both clock passes started from the routed database stopped on
+  `u_refill/acc[374]/D` and then `u_qctl/order[3327]/SE`, pins of nets they
+  had not touched. Each stop costs about ten minutes; the pins are not found
+  ahead of the router.
+- The tree stage's estimate misses long nets of the builder's own tree: in
+  run h5 seven leaf buffers 43 to 71 um from the driver of
+  `clknet_4_3_0_clk_core_regs` took their edge 50 to 55 ps after it once
+  routed, against about 20 ps estimated. The routed clock pass moves them;
+  the tree stage does not yet buffer such a far cluster itself.
 - In run h1, clk_core skew on the routed database was 95.9 ps before the
   ECO's tap pass, and the write gearbox's word and half-row gates at the late
   end took most of the ECO hold pass's 666 buffers (320 of 592 endpoints),
