@@ -126,4 +126,15 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   ``CLOCK REPORT PASS`` at SS and at FF. The ECO passes for setup, hold, the
   trim and the slew split follow; in run h1 they moved ``clk_core`` skew by
   less than 1 ps.
+- Setup pass at SS: ``clk_core`` setup -20.5 ps (TNS -57.0 ps, 8 endpoints)
+  before, +8.0 ps predicted after; repair_design added 89 cells and resized 3,
+  repair_timing resized 19 (run h1: -7.4 ps, 85 cells). Its route stopped once
+  more on ``u_qctl/order[3327]/SE`` and passed on the second attempt.
+- Hold pass at FF: ``clk_core`` hold -17.6 ps (TNS -36.7 ps, 8 endpoints) and
+  ``clk_div2`` -3.2 ps (6 endpoints) before; 322 endpoints within the 10 ps
+  margin in 129 clock-branch groups, and 306 hold buffers added (run h1:
+  -62.7 ps, 190 failing endpoints, 592 endpoints within the margin, 666
+  buffers; release 1.1: 1,033). The largest group is 44 endpoints between
+  ungated registers; no write gearbox gate group has more than 9. Its route
+  stopped once more on ``u_qctl/order[3327]/SE``.
 
