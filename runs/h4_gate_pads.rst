@@ -135,6 +135,7 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   margin in 129 clock-branch groups, and 306 hold buffers added (run h1:
   -62.7 ps, 190 failing endpoints, 592 endpoints within the margin, 666
   buffers; release 1.1: 1,033). The largest group is 44 endpoints between
-  ungated registers; no write gearbox gate group has more than 9. Its route
+  ungated registers. Write gearbox gates capture 71 of the 322 endpoints, in
+  30 groups of at most 9 (run h1: 320 of 592). Its route
   stopped once more on ``u_qctl/order[3327]/SE``.
 
