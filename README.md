@@ -78,7 +78,7 @@ run yet.
 | hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
 | clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4); run h5 after the routed clock pass: 69.5 ps at SS, 62.4 ps at FF | missed in h1; final database of h5 not yet built |
-| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1) | recorded |
+| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1). Run h5: tree 717 and 2,040, ECO hold 306 (71 of its 322 endpoints behind write gearbox gates, against 320 of 592) | recorded; h5's later passes not yet run |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
 | logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
 | cell area, die, core aspect | locked limits | 9,083.1 um2, 29,878 um2, 2.003 (run h3) | met |
@@ -157,6 +157,8 @@ README at commit ad1f5a5.
   The tap passes had hung up to 15 gates on one fifth-level net of the tree,
   whose far pins then saw 150 ps slews. The pad passes leave those taps as
   they are and balance around them; the taps themselves were not changed.
+  In run h5 the ECO hold pass added 306 buffers, and write gearbox gates
+  capture 71 of its 322 endpoints.
 - Repeatability: two clean builds of commit c3bd6c8 at 8 threads (runs h1
   and h2) are identical from synthesis to the tree stage's final database
   (synth.v, floorplan, power grid, placement, gate split, tree, taps and
