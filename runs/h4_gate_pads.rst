@@ -137,5 +137,10 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   buffers; release 1.1: 1,033). The largest group is 44 endpoints between
   ungated registers. Write gearbox gates capture 71 of the 322 endpoints, in
   30 groups of at most 9 (run h1: 320 of 592). Its route
-  stopped once more on ``u_qctl/order[3327]/SE``.
+  stopped once more on ``u_qctl/order[3327]/SE`` and finished with 0
+  violations on the second attempt.
+- Setup trim at SS: ``clk_core`` setup +2.8 ps after the hold pass, two cells
+  resized to SLVT. Its route stopped on the same pin again; the session ended
+  during its second attempt, so the slew pass, the hold pass after it, the
+  final database and sign-off of run h5 are still to run.
 

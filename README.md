@@ -61,8 +61,10 @@ The routed clock pass moved them, but one came 31 ps earlier than predicted
 run twice; from the routed database again, run h5's clock pass then read
 69.5 ps at SS (238.6 / 274.6 / 308.0 ps) and 62.4 ps at FF, crossing skew at
 most 55.6 ps, and the project's clock report passed at both corners on that
-database. The ECO passes after it, the final database and sign-off have not
-run yet.
+database. The setup and hold passes followed (306 hold buffers); the setup
+trim, the slew pass, the hold pass after it, the final database and sign-off
+have not run yet. Figures of run h5 come from commits 728e74a (tree stage)
+and 23e57aa (ECO), recorded in runs/h4_gate_pads.rst.
 
 | target | specification | release 1.2 (run h1 unless named) | state |
 |---|---|---|---|
