@@ -140,7 +140,12 @@ Commit 728e74a, build started from run h1's tree database (synthesis to
   stopped once more on ``u_qctl/order[3327]/SE`` and finished with 0
   violations on the second attempt.
 - Setup trim at SS: ``clk_core`` setup +2.8 ps after the hold pass, two cells
-  resized to SLVT. Its route stopped on the same pin again; the session ended
-  during its second attempt, so the slew pass, the hold pass after it, the
-  final database and sign-off of run h5 are still to run.
+  resized to SLVT. Its route stopped on the same pin again and finished with
+  0 violations on the second attempt.
+- Slew pass at TT: worst register clock slew 59.3 ps before it, 0 of 12,895
+  pins over 60 ps; it split one net over its 54 ps target
+  (``u_refill/g_flow[16]`` ``inc_b`` copy, 5 of 11 sinks to ``slew_split_0``).
+  The hold pass after it added 17 buffers (run h1: 69). The slew-hold route,
+  the final database, the views and sign-off of run h5 had not finished when
+  the session ended.
 

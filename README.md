@@ -61,9 +61,9 @@ The routed clock pass moved them, but one came 31 ps earlier than predicted
 run twice; from the routed database again, run h5's clock pass then read
 69.5 ps at SS (238.6 / 274.6 / 308.0 ps) and 62.4 ps at FF, crossing skew at
 most 55.6 ps, and the project's clock report passed at both corners on that
-database. The setup and hold passes followed (306 hold buffers); the setup
-trim, the slew pass, the hold pass after it, the final database and sign-off
-have not run yet. Figures of run h5 come from commits 728e74a (tree stage)
+database. The setup, hold (306 buffers), trim and slew passes followed (worst
+register clock slew at TT 59.3 ps before the slew pass, none over 60 ps; 17
+hold buffers after it); the final database and sign-off have not run yet. Figures of run h5 come from commits 728e74a (tree stage)
 and 23e57aa (ECO), recorded in runs/h4_gate_pads.rst.
 
 | target | specification | release 1.2 (run h1 unless named) | state |
@@ -80,7 +80,7 @@ and 23e57aa (ECO), recorded in runs/h4_gate_pads.rst.
 | hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
 | clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
 | clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4); run h5 after the routed clock pass: 69.5 ps at SS, 62.4 ps at FF | missed in h1; final database of h5 not yet built |
-| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1). Run h5: tree 717 and 2,040, ECO hold 306 (71 of its 322 endpoints behind write gearbox gates, against 320 of 592) | recorded; h5's later passes not yet run |
+| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1). Run h5: tree 717 and 2,040, ECO hold 306 (71 of its 322 endpoints behind write gearbox gates, against 320 of 592) | recorded; h5 also 17 after its slew split |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
 | logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
 | cell area, die, core aspect | locked limits | 9,083.1 um2, 29,878 um2, 2.003 (run h3) | met |
