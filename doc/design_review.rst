@@ -201,7 +201,11 @@ source holds over the window, in the unit that owns it.
        macro clock pins, seen with the fault ``gate_output_cut``. The clock
        report at TT judges every register clock pin against the
        specification's 60 ps; it failed on run g3's final database (79 pins,
-       worst 96.3 ps at ``u_wgear/half_parity[2]``), as sign-off did.
+       worst 96.3 ps at ``u_wgear/half_parity[2]``), as sign-off did. The
+       ``clk_core`` skew at SS failed it on run h1's final database (90.6 ps,
+       before the pad passes); on run h6's final database it passed at SS
+       (70.4 ps), FF (63.2 ps) and TT (53.2 ps of register clock slew), in
+       sign-off run h7.
    * - G2
      - The 1.0 rule hangs each macro on the net of its nearest register, now
        mostly behind a gate. A calendar RAM behind an ``acc`` gate reads a

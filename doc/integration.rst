@@ -166,27 +166,28 @@ u_sched    2     17           result sets of rate pages A and B
 Measured clocks
 ~~~~~~~~~~~~~~~
 
-Arrivals at the register clock pins of the final database of run g4
-(release 1.1), with extracted wires and without OCV derates
-(scripts/clock_report.tcl, one corner a session), in ps. The specification's
-limits are 350 ps of insertion on ``clk_core``, 420 ps on the divided clocks,
-80 ps of skew and 60 ps of clock slew at TT. Gated sinks are counted in their
-clock's skew.
+Arrivals at the register clock pins of the final database of run h6
+(release 1.2), with extracted wires and without OCV derates
+(scripts/clock_report.tcl, one corner a session, in sign-off run h7), in ps.
+The specification's limits are 350 ps of insertion on ``clk_core``, 420 ps on
+the divided clocks, 80 ps of skew and 60 ps of clock slew at TT. Gated sinks
+are counted in their clock's skew.
 
 ========== ===== ===== ===================== ===================== ======= =======
 clock      sinks gated SS min / mean / max   FF min / mean / max   SS skew FF skew
 ========== ===== ===== ===================== ===================== ======= =======
-clk_core   10447 9277  230.9 / 267.9 / 305.1 134.2 / 160.6 / 192.7 74.2    58.5
-clk_div2   10    0     247.8 / 258.6 / 263.6 146.3 / 156.6 / 161.5 15.8    15.2
-clk_div4   71    34    239.7 / 249.0 / 268.2 138.6 / 142.7 / 158.8 28.4    20.3
-hclk       124   63    97.1 / 109.3 / 118.0  54.5 / 65.1 / 73.4    20.8    18.9
+clk_core   12689 11373 237.9 / 274.5 / 308.2 137.8 / 165.0 / 201.0 70.4    63.2
+clk_div2   10    0     255.8 / 273.9 / 288.7 148.4 / 165.8 / 179.5 32.8    31.0
+clk_div4   72    34    249.5 / 257.3 / 268.8 142.3 / 148.6 / 157.6 19.2    15.4
+hclk       124   63    92.2 / 98.1 / 109.7   52.4 / 57.0 / 64.0    17.6    11.6
 ========== ===== ===== ===================== ===================== ======= =======
 
 The ``clk_div2`` sinks are the ten bank macros. The worst register clock slew
-at TT is 53.5 ps (``u_wgear/q_word[692]``), from the same script's TT session
-and from sign-off's ``clocks`` check. The layout has 702 register gates: the
-RTL's 686 and 16 copies that the slew pass of the ECO made, each on its
-original's clock, enable and test enable nets.
+at TT is 53.2 ps (``u_refill/inc_b[6]``), from the same script's TT session
+and from sign-off's ``clocks`` check. The layout has 1,237 register gates:
+the RTL's 870, the copies that the tree stage's gate split made, and one copy
+that the slew pass of the ECO made, each on its original's clock, enable and
+test enable nets.
 
 Skew at the crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,25 +197,25 @@ each direction, from the same run. The skew of a pair is its capture arrival
 minus its launch arrival, and the worst is the largest in magnitude, against
 the specification's 80 ps.
 
-=================== ====== ===== ====== ======= ===== ===================================================================
+=================== ====== ===== ====== ======= ===== ======================================================================
 direction           corner pairs launch capture worst worst pair
-=================== ====== ===== ====== ======= ===== ===================================================================
-clk_core > clk_div2 SS     802   269.0  258.2   -39.6 ``u_buffer/write_word[183]`` > ``u_buffer/u_bank0_data2/u_ram``
-clk_div2 > clk_core SS     580   258.1  276.6   +39.3 ``u_buffer/u_bank1_side/u_ram`` > ``u_buffer/rd_row_data[268]``
-clk_core > clk_div4 SS     314   271.0  253.4   -49.8 ``u_qctl/order[3164]`` > ``u_sched/res_inc_a[10]``
-clk_div4 > clk_core SS     2571  250.0  268.9   +51.2 ``u_sched/res_inc_a[3]`` > ``u_qctl/order[3020]``
-clk_core > clk_div2 FF     802   162.6  156.2   -29.5 ``u_buffer/write_word[183]`` > ``u_buffer/u_bank0_data2/u_ram``
-clk_div2 > clk_core FF     580   156.1  163.1   +29.5 ``u_buffer/u_bank1_side/u_ram`` > ``u_buffer/rd_row_data[268]``
-clk_core > clk_div4 FF     314   164.1  146.1   -44.0 ``u_qctl/order[3164]`` > ``u_sched/res_inc_a[10]``
-clk_div4 > clk_core FF     2571  143.3  159.4   +44.7 ``u_sched/res_inc_a[3]`` > ``u_qctl/order[3020]``
-=================== ====== ===== ====== ======= ===== ===================================================================
+=================== ====== ===== ====== ======= ===== ======================================================================
+clk_core > clk_div2 SS     802   273.5  273.6   -41.3 ``u_buffer/write_word[165]`` > ``u_buffer/u_bank1_data2/u_ram``
+clk_div2 > clk_core SS     580   273.5  277.3   +24.4 ``u_buffer/u_bank1_data2/u_ram`` > ``u_buffer/rd_row_data[158]``
+clk_core > clk_div4 SS     292   263.6  259.1   -28.1 ``u_clkgen/u_reset_sync/q`` > ``u_sched/copy_act``
+clk_div4 > clk_core SS     3794  258.9  283.9   +55.7 ``u_sched/res_inc_a[9]`` > ``u_refill/inc_a[201]``
+clk_core > clk_div2 FF     802   166.2  165.5   -31.8 ``u_buffer/write_word[165]`` > ``u_buffer/u_bank1_data2/u_ram``
+clk_div2 > clk_core FF     580   165.4  165.4   +20.5 ``u_buffer/u_bank1_data2/u_ram`` > ``u_buffer/rd_row_data[158]``
+clk_core > clk_div4 FF     292   159.0  149.6   -27.4 ``u_clkgen/u_reset_sync/q`` > ``u_sched/copy_act``
+clk_div4 > clk_core FF     3794  150.2  171.1   +41.6 ``u_sched/res_vb`` > ``u_qctl/en_b[61]``
+=================== ====== ===== ====== ======= ===== ======================================================================
 
 The worst crossings are between the scheduler's result registers on
-``clk_div4`` and the qctl order lists behind their register gates, which are
-clocked later than the ``clk_div4`` registers. At the bank macros, whose clock
-pins sit on the ``clk_div2`` branch, the macro arrival is taken at its clock
-pin, and the macro's own clock to output comes from its typical-only Liberty,
-so those pairs are estimates.
+``clk_div4`` and the refill and qctl registers behind their register gates,
+which are clocked later than the ``clk_div4`` registers. At the bank macros,
+whose clock pins sit on the ``clk_div2`` branch, the macro arrival is taken at
+its clock pin, and the macro's own clock to output comes from its
+typical-only Liberty, so those pairs are estimates.
 
 Resets
 ------
@@ -378,18 +379,22 @@ Every figure resting on them is an estimate.
 Power and IR drop
 -----------------
 
-Power and drop of run g4 (release 1.1) come from sign-off's ``power`` and ``ir`` checks on
-the final netlist with its extracted wires, with the activity of the bench's
-sustained workload at 1.0 GHz and TT. Both are estimates, because the macros'
-power comes only from their Liberty and the estimates in the limits.
+Power and drop of run h7 (release 1.2, 64 flows) come from sign-off's ``power``
+and ``ir`` checks on the final netlist with its extracted wires, with the
+activity of the bench's sustained workload at 1.0 GHz and TT. Both are
+estimates, because the macros' power comes only from their Liberty and the
+estimates in the limits.
 
 ==================== ==========
 item                 value
 ==================== ==========
-total power          51.8 mW
+total power          55.7 mW
 macros               37.8 mW
-clock network        4.8 mW
+clock network        6.9 mW
+sequential           4.0 mW
+combinational        7.0 mW
 leakage              1.8 mW
+logic power          18.0 mW
 static IR drop       9.6 mV (1.37% of 0.7 V)
 ==================== ==========
 

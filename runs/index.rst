@@ -38,6 +38,7 @@ h4    728e74a      tree-stage pad trials          n/a          n/a          n/a 
 h5    728e74a      64 flows, pads, in progress    -6.4 (GRT)   -11.6 (GRT)  0 (GRT)   0        n/a       n/a        `h4 <h4_gate_pads.rst>`_
 h6    515aa58      64 flows, clean rebuild        +9.2         0            +7.5 (FF) 0        0         9,013      `h6 <h6_rebuild.rst>`_
 h7    515aa58      sign-off PASS, --record        +9.2         0            +7.5 (FF) 0        0         9,013      `h6 <h6_rebuild.rst>`_
+r3    71f275d      release 1.2, sign-off PASS     +9.2         0            +7.5 (FF) 0        0         9,013      `r3 <r3_release.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
@@ -47,5 +48,5 @@ to F5); h1 and h3 give sign-off's slack and cell area, and h2's area
 is synthesis's. Run h4 tried versions of the tree stage's pad passes on run
 h1's tree database (commits 69e9242 and 728e74a hold the two that were
 built); run h5 builds commit 728e74a from that database on. Run h6 is the
-first build of release 1.2 from an empty build folder at one commit, and run h7
-its whole sign-off.
+first build of release 1.2 from an empty build folder at one commit, run h7
+its whole sign-off, and run r3 the release run of commit 71f275d.

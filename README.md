@@ -10,13 +10,13 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of run h1 (release 1.2 candidate, 64 flows) by unit (macros
-grey, qctl green, refill red, write gearbox cyan, buffer orange, AHB unit
-brown, scheduler purple, unpacker blue), drawn by `make picture` from the
-final database. The routed metal is in doc/layout_routed.png, and copies are
-in runs/h1_layout_*.png.
+Final layout of run h6 (release 1.2, 64 flows) by unit (macros grey, qctl
+green, refill red, write gearbox cyan, buffer orange, AHB unit brown,
+scheduler purple, unpacker blue), drawn by `make picture` from the final
+database. The routed metal is in doc/layout_routed.png, and copies are in
+runs/h6_layout_*.png.
 
-## Release 1.2: 64 flows (in progress, not signed off)
+## Release 1.2: 64 flows (signed off)
 
 Release 1.2 sets `NUM_FLOWS` to 64, the planned figure, after register gating
 brought release 1.1's 48 flows to 13% under the cell estimate. The plan's
@@ -27,64 +27,54 @@ are in doc/plan.rst and doc/interface.rst: flows 48 to 63 are legal, every
 FLOW and RATE word is mapped, the out-of-range flow error can no longer occur
 on the 6-bit field, and a unit refused near full occupancy is a counted drop.
 
-**State.** Run h1 (commit c3bd6c8, runs/h1_flows64.rst) built release 1.2
-to the final database and views. `make signoff SIGNOFF_ARGS=--record`, whole,
-on a clean checkout of commit 8352bbc with the locked limits beside it (run
-h3, same build) printed
+**State.** Run h6 (runs/h6_rebuild.rst) built commit 515aa58 from an empty
+build folder to the final database and views. `make signoff
+SIGNOFF_ARGS=--record`, whole, on a clean checkout of that commit with the
+locked limits beside it (run h7, same build) printed
 
-    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS fsr: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Every other group passed, among them slack (36 items), clocks, power, ir,
-drc, lvs, gatesim, equiv, mutants and goals (7 of 7). `faults` failed because
-the fault `gate_output_cut` needs the project's clock report to pass on the
-clean database, and that report fails: clk_core skew at SS is 90.6 ps
-(228.2 to 318.8 ps) against the specification's 80 ps. Release 1.2 is
-therefore not signed off and has no release commit; the project's scripts
-after sign-off did not finish. Figures below are sign-off's in run h3 where
-it gives them, otherwise h1's reports or the checks on the RTL at commit
-5b37d0f (a local `.ci/run` on a clean clone, exit 0).
+and every project script in the same run passed (clock report at SS, FF and
+TT, scan shift, four-state, macro clocks, gated share, reset sweep, random
+starts, floorplan and scan check, SLVT share). Commit 71f275d, which adds the
+recorded runs/signoff.csv, is the release commit; its `--release` run and
+`make handoff` are run r3 (runs/r3_release.rst). Figures below are run h7's
+unless named.
 
-**Skew fix, in progress.** Run h1's skew is made in the tree stage: its own
-estimate already read 101.4 ps, and the routed gates stay within 7.5 ps
-(one standard deviation) of it. Commit 728e74a adds pad passes to the tree
-stage (flow/cts_taps.tcl): a small clock buffer in front of a register gate
-or a leaf buffer of ungated registers, or a move of its pad chain, for the
-groups furthest from the mean, each pass judged by the spread of every
-`clk_core` register clock pin. On run h1's tree database (trials of run h4,
-runs/h4_gate_pads.rst) the clock report then reads 59.7 ps at SS and 54.5 ps
-at FF on placement wires, with 62 pads. Run h5 builds that commit from the
-tree stage on. Routed, it read 89.0 ps at SS: seven leaf buffers at the far
-end of one fourth-level net of the builder's tree take their edge 50 to 55 ps
-after its driver with 164 to 179 ps slews, against about 20 ps estimated.
-The routed clock pass moved them, but one came 31 ps earlier than predicted
-(100.4 ps). Commit 23e57aa makes that pass count the slew a move gains and
-run twice; from the routed database again, run h5's clock pass then read
-69.5 ps at SS (238.6 / 274.6 / 308.0 ps) and 62.4 ps at FF, crossing skew at
-most 55.6 ps, and the project's clock report passed at both corners on that
-database. The setup, hold (306 buffers), trim and slew passes followed (worst
-register clock slew at TT 59.3 ps before the slew pass, none over 60 ps; 17
-hold buffers after it); the final database and sign-off have not run yet. Figures of run h5 come from commits 728e74a (tree stage)
-and 23e57aa (ECO), recorded in runs/h4_gate_pads.rst.
+**Skew fix.** Run h1's sign-off (run h3) failed on `clk_core` skew, 90.6 ps
+at SS against the specification's 80 ps. The skew was made in the tree stage
+(runs/h4_gate_pads.rst): the tap passes predicted each move from a net's
+driver, but the far pins of long upper nets arrive up to 30 ps later with
+slews over 100 ps. Commit 728e74a adds pad passes to the tree stage
+(flow/cts_taps.tcl): a small clock buffer in front of a register gate or a
+leaf buffer of ungated registers, or a move of its pad chain, for the groups
+furthest from the mean, each pass judged by the spread of every `clk_core`
+register clock pin (59.7 ps at SS on placement wires, 62 pads). Routed, far
+leaves of one builder net still came 50 to 55 ps after their driver (89.0
+ps); commit 23e57aa makes the routed clock pass count the slew a move gains
+and run twice, which gives 69.5 ps before the later ECO passes and 70.4 ps on
+the final database.
 
-| target | specification | release 1.2 (run h1 unless named) | state |
+| target | specification | release 1.2 (run h7 unless named) | state |
 |---|---|---|---|
 | flows | 48 to 64, planned 64 | 64 | met |
-| synthesized cells, cell area | about 47,000 cells; counts at 56 and 64 recorded | 49,766 cells, 7,430.6 um2 (45,910 at 56 flows) | recorded |
-| die at 52% start, core 2:1 | at most 30,100 um2 | 123.228 x 242.460 um, 29,878 um2 | met at the floorplan |
-| throughput, sustained workload (20 flows) | at least 1.5625 data blocks per cycle | 1.72 (bench, RTL) | met on RTL |
-| throughput, all 64 flows active | at least 1.5625, no admitted unit lost | 1.6303, 235 units refused and counted, none lost; 508 of 512 rows held when full | met on RTL |
-| latency | exactly 11 cycles | 11 (bench, RTL) | met on RTL |
+| synthesized cells, cell area | about 47,000 cells; counts at 56 and 64 recorded | 49,766 cells, 7,430.6 um2 (45,910 at 56 flows) | recorded, 6% over the estimate |
+| die at 52% start, core 2:1 | at most 30,100 um2 | 123.228 x 242.460 um, 29,878 um2, aspect 2.003 | met |
+| throughput, sustained workload (20 flows) | at least 1.5625 data blocks per cycle | 1.72 | met |
+| throughput, all 64 flows active | at least 1.5625, no admitted unit lost | 1.6303, 235 units refused and counted, none lost; 508 of 512 rows held when full (bench, RTL) | met on RTL |
+| latency | exactly 11 cycles | 11 | met |
 | coverage of the RTL | 90% of lines and branches | 99.3% lines, 98.6% branches | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (`res_va` survives) | met |
-| setup, func, worst of SS, TT, FF | no violation | +8.3 ps (sign-off, run h3) | met |
-| hold, worst of all corners | no violation | +2.9 ps (sign-off, run h3) | met |
-| clock slew at TT, every register clock pin | at most 60 ps, met in the tree stage | 57.3 ps worst, 0 of 12,895 pins over, on the trimmed routed database | met before the slew pass |
-| clk_core skew at SS | 80 ps | 90.6 ps on the final database (project clock report); 95.9 ps before the ECO tap pass. Tree stage of commit 728e74a: 59.7 ps at SS, 54.5 ps at FF on placement wires (run h4); run h5 after the routed clock pass: 69.5 ps at SS, 62.4 ps at FF | missed in h1; final database of h5 not yet built |
-| hold buffers | reported by pass with their cause | tree 882 (SS) and 2,248 (FF); ECO 666 and 69 after the slew split (735, against 1,386 in 1.1). Run h5: tree 717 and 2,040, ECO hold 306 (71 of its 322 endpoints behind write gearbox gates, against 320 of 592) | recorded; h5 also 17 after its slew split |
+| setup, worst of every mode and corner | no violation | +9.2 ps (func, SS) | met |
+| hold, worst of every mode and corner | no violation | +7.5 ps (func, FF, clk_div2) | met |
+| clk_core insertion at SS | at most 350 ps | 237.9 / 274.5 / 308.2 ps | met |
+| clk_core skew | at most 80 ps | 70.4 ps at SS, 63.2 ps at FF | met |
+| crossing skew | at most 80 ps | 55.7 ps at SS, 41.6 ps at FF | met |
+| clock slew at TT, every register clock pin | at most 60 ps | 53.2 ps worst, 12,895 pins | met |
+| hold buffers | reported by pass with their cause | tree 717 (SS) and 2,040 (FF); ECO hold 305, 17 after the slew split | recorded |
 | gated share | at least 80% | 97.9% (11,474 of 11,717) | met |
-| logic power, sustained workload | at most 21.0 mW | 17.885 mW (power 55.643 mW, run h3) | met |
-| cell area, die, core aspect | locked limits | 9,083.1 um2, 29,878 um2, 2.003 (run h3) | met |
-| every other release 1.0 target | met | sign-off groups above passed; crossing skew 57.3 ps at SS | met except clk_core skew |
+| logic power, sustained workload | at most 21.0 mW | 17.95 mW (power 55.71 mW) | met |
+| cell area | locked limits | 9,012.9 um2 | met |
 
 ## Releases
 
@@ -92,7 +82,7 @@ and 23e57aa (ECO), recorded in runs/h4_gate_pads.rst.
 |---|---|---|---|---|
 | 1.0 | aeeab3e | 48 | SIGNOFF PASS, whole run (f4) and `--release` (r1) | runs/f4_closure.rst, runs/r1_release.rst |
 | 1.1 | 5cb10af | 48, register clock gating | SIGNOFF PASS, whole run (g4) and `--release` (r2) | runs/g4_slew_split.rst, runs/r2_release.rst |
-| 1.2 | none yet | 64 | SIGNOFF FAIL on faults (clk_core skew 90.6 ps), run h3 | runs/h1_flows64.rst |
+| 1.2 | 71f275d | 64 | SIGNOFF PASS, whole run (h7) and `--release` (r3) | runs/h6_rebuild.rst, runs/r3_release.rst |
 
 A release is rebuilt from its own commit in a clean clone: `git checkout
 COMMIT`, then `make final` for its database and views, or `make signoff` for
@@ -102,51 +92,44 @@ die-area goal changed after it; release 1.1's passes.
 
 ### Release 1.1 against release 1.2
 
-Figures of 1.1 are sign-off's and the clock report's in run g4; those of 1.2
-are run h1's reports, as marked.
+Figures of 1.1 are sign-off's and the clock report's in run g4, those of 1.2
+in run h7.
 
-| figure | 1.1 (run g4) | 1.2 (run h1) |
+| figure | 1.1 (run g4) | 1.2 (run h7) |
 |---|---|---|
 | flows | 48 | 64 |
 | synthesized cells, area | 40,958, 6,109.5 um2 | 49,766, 7,430.6 um2 |
-| cell area at sign-off | 8,012 um2 | 9,083.1 um2 |
+| cell area at sign-off | 8,012 um2 | 9,012.9 um2 |
 | die | 117.29 x 230.58 um, 27,044 um2 | 123.228 x 242.460 um, 29,878 um2 |
-| register gates (RTL, layout) | 686, 702 | 870, 1,236 before the ECO |
-| power, logic power | 51.8 mW, 14.1 mW | 55.6 mW, 17.9 mW |
-| setup WNS (sign-off) | +4.2 ps | +8.3 ps |
-| hold WNS (sign-off) | +3.9 ps | +2.9 ps |
-| clk_core insertion at SS, min / mean / max | 230.9 / 267.9 / 305.1 ps | 228.2 / 275.6 / 318.8 ps |
-| clk_core skew at SS | 74.2 ps | 90.6 ps |
-| worst crossing skew at SS | 51.2 ps | 57.3 ps (clk_core to clk_div2) |
-| clock slew at TT | 96.3 ps before the slew pass (run g3), 53.5 ps after | 57.3 ps before the slew pass |
-| copies made by the slew pass | 16 gates, 3 leaf buffers | 2 gates, 1 leaf buffer |
-| hold buffers, tree stage SS / FF | 1,953 / 6,634 (rebuild of 5cb10af) | 882 / 2,248 |
-| hold buffers, ECO hold / after the slew split | 1,033 / 353 | 666 / 69 |
+| register gates (RTL, layout) | 686, 702 | 870, 1,237 |
+| power, logic power | 51.8 mW, 14.1 mW | 55.7 mW, 18.0 mW |
+| power: macros, clock, sequential, combinational, leakage | 37.8, 4.8, 3.6, 5.6, 1.8 mW (run g3) | 37.8, 6.9, 4.0, 7.0, 1.8 mW |
+| setup WNS, worst of every mode and corner | +4.2 ps | +9.2 ps (func SS; +184.8 at FF) |
+| hold WNS, worst of every mode and corner | +3.9 ps (FF) | +7.5 ps (func FF; +15.5 at SS) |
+| clk_core insertion at SS, min / mean / max | 230.9 / 267.9 / 305.1 ps | 237.9 / 274.5 / 308.2 ps |
+| clk_core skew at SS, FF | 74.2, 58.5 ps | 70.4, 63.2 ps |
+| worst crossing skew at SS, FF | 51.2, 44.7 ps | 55.7, 41.6 ps |
+| clock slew at TT | 53.5 ps | 53.2 ps |
+| copies made by the slew pass | 16 gates, 3 leaf buffers | 1 gate |
+| hold buffers, tree stage SS / FF | 1,953 / 6,634 (rebuild of 5cb10af) | 717 / 2,040 |
+| hold buffers, ECO hold / after the slew split | 1,033 / 353 | 305 / 17 |
 
-Release 1.1's signed-off figures in full (power by kind, slack by mode and
-corner, insertion, crossing skew) are in runs/g4_slew_split.rst and in the
-README at commit ad1f5a5.
+Release 1.1's signed-off figures in full are in runs/g4_slew_split.rst and in
+the README at commit ad1f5a5; release 1.2's in runs/h6_rebuild.rst and
+doc/integration.rst.
 
 ## Open
 
-- Release 1.2 is not signed off: clk_core skew on run h1's final database is
-  90.6 ps at SS against 80 ps (project clock report, run h3), which fails
-  sign-off's `faults` group through the `gate_output_cut` fault's clean run.
-  The early end is copied write gearbox word gates (46.5 ps before the
-  domain mean at `u_wgear/g_entry[2].g_word[3]`) and the builder's earliest
-  leaves of ungated registers, the late end the write gearbox's word and
-  half-row gates. The tree stage's pad passes (commit 728e74a) bring the
-  estimate to 59.7 ps; run h5, the build of that commit, has not yet reached
-  the final database. The release run, `make handoff` and the project's
-  scripts after sign-off did not run, and the integration notes' clock and
-  power tables are still release 1.1's.
-- Each ECO detailed route of run h1 stopped on pins without access
-  (DRT-1231) and was run again by flow/eco_route.sh, up to four times in the
-  hold pass, whose limit is five attempts. In run h5 the stops repeat exactly:
-  both clock passes started from the routed database stopped on
-  `u_refill/acc[374]/D` and then `u_qctl/order[3327]/SE`, pins of nets they
-  had not touched. Each stop costs about ten minutes; the pins are not found
-  ahead of the router.
+- clk_core skew at SS is 70.4 ps on the final database against 80 ps, a
+  margin of 9.6 ps that rests on the routed clock pass's two rounds; the
+  tree stage alone leaves 89.0 ps once routed (run h6, as run h5).
+- Each ECO detailed route of runs h1 and h5 stopped on pins without access
+  (DRT-1231) on nets that no pass had touched, `u_refill/acc[374]` (D) and
+  `u_qctl/order[3327]` (SE), about ten minutes a stop. Since commit
+  515aa58 flow/eco_route.sh clears those two nets before the first attempt,
+  and every ECO route of run h6 passed on its first attempt. The list is
+  fixed by name; a new pin still costs one stop, and the cause (why these
+  pins lose their access point) is not known.
 - The tree stage's estimate misses long nets of the builder's own tree: in
   run h5 seven leaf buffers 43 to 71 um from the driver of
   `clknet_4_3_0_clk_core_regs` took their edge 50 to 55 ps after it once
@@ -159,17 +142,18 @@ README at commit ad1f5a5.
   The tap passes had hung up to 15 gates on one fifth-level net of the tree,
   whose far pins then saw 150 ps slews. The pad passes leave those taps as
   they are and balance around them; the taps themselves were not changed.
-  In run h5 the ECO hold pass added 306 buffers, and write gearbox gates
+  In run h5 the ECO hold pass added 306 buffers (run h6: 305), and write gearbox gates
   capture 71 of its 322 endpoints.
 - Repeatability: two clean builds of commit c3bd6c8 at 8 threads (runs h1
   and h2) are identical from synthesis to the tree stage's final database
   (synth.v, floorplan, power grid, placement, gate split, tree, taps and
   hold), and two builds of commit 728e74a from the same tree database wrote
-  identical pad and hold stages. Routing and the ECO stages were not
-  compared, because two detailed routes at once need about 46 GB of the
-  machine's 47 and the second build was stopped each time. The placement
-  difference of release 1.1 came from `optimize_mirroring`, which is no
-  longer run.
+  identical pad and hold stages. Run h6 (an empty build folder on a new
+  machine) printed the same figures as run h5 in every stage up to the setup
+  pass; the hold pass differs by two endpoints and one buffer, because h6
+  cleared both known DRT-1231 nets before the setup pass's route. Routing and
+  the ECO stages were never built twice from one commit side by side: two
+  detailed routes at once need about 46 GB of the machine's 47.
 - The 64-flow sustained run (`workload_all`) reports the rows held in the
   whole buffer, not in each bank, because the bench sees no bank. It stands
   in signoff/fsr.toml as an extra bench, since the design's bench already has
@@ -210,8 +194,10 @@ README at commit ad1f5a5.
 - The directed flush case in the `reassign` run relies on lowest-free-row
   allocation to make the lost row visible. A change of the allocation policy
   could weaken it without failing it.
-- The hold ECO's repair message (RSZ-0032) counts 43 hold buffers where the
-  database gains 63. The run records count the database.
+- The hold ECO's repair message (RSZ-0032) counts fewer hold buffers than
+  the database gains: 43 against 63 in an earlier run, 169 against 305 in run
+  h6's ECO hold pass. The run records count the database
+  (build/pd/reports/eco_hold_cells.txt); the cause was not looked into.
 - The hand-off SDCs keep each port budget against a named register clock pin
   (`-reference_pin`), as OpenSTA's `write_sdc` writes it, and not as a
   number. A number from one corner would be wrong at the other.
