@@ -248,8 +248,9 @@ pending, every unit is dropped.
 
 A disabled flow admits no units (each counts in ``CNT_DROP``), its positions
 carry idles and leave its accumulator unchanged, and its committed rows are
-freed at the scheduler's next visit (or a later one while rows of failed
-units are being released). Units admitted before the flow was disabled
+freed at the first later visit at which the release walker is idle. The
+walker frees one flow or failed unit at a time, so flows disabled together
+are freed over several passes. Units admitted before the flow was disabled
 complete and are freed at a later visit. ``FLOW[f]`` shows the state.
 
 Reassigning a flow
@@ -280,12 +281,15 @@ aligned transfers (``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``) are served.
 
 Registers marked hclk answer with no wait state. Registers marked core go
 through a handshake to the config agent in clk_core, and ``ahb_hreadyout`` is
-low until the agent answers. A core access takes 5 wait states, or 6 when it
-ends in ERROR. Rate words also wait for clk_div4 edges, and an access right
-behind another core access waits for the previous handshake to close, so
-either can take one or two more, and no access outside the reset cases takes
-more than 16. An ERROR decided in hclk (format, map or core reset) is the
-usual two-cycle response with one wait state. ``ahb_hrdata`` is 0 except in
+low until the agent answers. A core access takes 4 or 5 wait states,
+depending on the phase of hclk to clk_core, and one more when it ends in
+ERROR. Rate words also wait for clk_div4 edges, one or two more. An access
+whose address phase is taken in the last data cycle of another core access
+waits one more hclk cycle for the previous handshake to close. No access
+outside the reset cases takes more than 16. An ERROR decided in hclk (format
+or core reset) is the usual two-cycle response with one wait state. An
+address outside the map is answered ERROR by the config agent, with the wait
+states of a core access. ``ahb_hrdata`` is 0 except in
 the last cycle of a read data phase.
 
 ====================== ============ ===== ====== ====== =================================================
@@ -331,7 +335,7 @@ STATUS   [0]       a page is active
 STATUS   [1]       active page (0 = A, 1 = B)
 STATUS   [2]       switch pending
 STATUS   [3]       ``sched_ready``, the scheduler has completed a pass over the
-                   incoming page
+                   incoming page; meaningful only while STATUS[2] is 1
 EVENTS   [0]       SWITCH_DONE, a switch took effect
 EVENTS   [1]       DROP
 EVENTS   [2]       HDR

@@ -203,7 +203,9 @@ written over all flows.
   clk_div2 edge, and no write can take it before then because the write of
   that edge goes to the other bank.
 - A flush frees every committed row of a flow that the scheduler finds
-  disabled on the active page, through the walker. It starts two cycles after
+  disabled on the active page, through the walker, at the first visit at
+  which the walker is idle; the walker frees one flow or failed unit at a
+  time, so flows disabled together are freed over several passes. It starts two cycles after
   the scheduler's result and checks the enable in both cycles, so a pop
   granted from the old enable has already taken effect. The second check
   reads registers only: the flow as a one-hot word and its two enables as they
