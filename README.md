@@ -120,6 +120,15 @@ doc/integration.rst.
 
 ## Open
 
+- Known faults of release 1.2 where a core reset meets the AHB handshake and
+  the divider gates, not yet repaired: an access waiting for the config agent,
+  or taken while the core is in reset, can be answered OKAY and executed after
+  the reset (the hclk side's view of the core running lags the reset by 2 to
+  3 hclk cycles, and the agent refuses requests only in the three cycles
+  after its reset falls); a core reset under a raised acknowledge reloads the
+  result words while hclk still samples them; and the rate port's multicycle
+  does not hold at the clk_div4 edge that a reset forces. Each needs an RTL or
+  constraint change and a new layout.
 - clk_core skew at SS is 70.4 ps on the final database against 80 ps, a
   margin of 9.6 ps that rests on the routed clock pass's two rounds; the
   tree stage alone leaves 89.0 ps once routed (run h6, as run h5).
