@@ -92,9 +92,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS BETWEEN HCLK AND CLK_CORE
-# Request and acknowledge pass two-flop synchronizers, and the command and result
-# words stay stable while their handshake level is up. Every path between the two
-# clocks is bounded to one clk_core period and has no hold check.
+# Request, acknowledge and the agent's run flag pass two-flop synchronizers. The command
+# words change only while req is low, and the result words only between a request's rise
+# and its acknowledge, a core reset included, so neither moves while the other side can
+# act on its level. Every path between the two clocks is bounded to one clk_core period
+# and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
@@ -104,7 +106,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # Write row into the macros. The buffer loads the row registers (write_word, write_par,
 # write_sync and the side word's write_flow) only on wq_pop, which is qualified by
 # div2_last, so the row changes only at clk_core edges that are also clk_div2 edges and
-# every wd_in pin holds for the whole clk_div2 period.
+# every wd_in pin holds for the whole clk_div2 period. The core reset forces clk_div2
+# edges at any phase, and the bank enables are held low by rst through it, so no forced
+# edge takes the row.
 set write_row [get_cells {u_buffer/write_word* u_buffer/write_par* u_buffer/write_sync* u_buffer/write_flow*}]
 set_multicycle_path -setup 2 -start -from $write_row -to [get_clocks clk_div2]
 set_multicycle_path -hold 1 -start -from $write_row -to [get_clocks clk_div2]
@@ -112,6 +116,7 @@ set_multicycle_path -hold 1 -start -from $write_row -to [get_clocks clk_div2]
 # CLK_DIV2 TO CLK_CORE
 # Read capture. rd_row_data is loaded only on read_wait2, two clk_core edges after the
 # clk_div2 edge that started the read, so the macro outputs have two clk_core periods.
+# The banks are disabled in the core reset, so a forced clk_div2 edge never moves them.
 set bank_macros [get_cells {u_buffer/u_bank0_*/u_ram u_buffer/u_bank1_*/u_ram}]
 set_multicycle_path -setup 2 -end \
   -from $bank_macros -to [get_cells u_buffer/rd_row_data*]
@@ -121,6 +126,8 @@ set_multicycle_path -hold 1 -end \
 # CLK_CORE TO CLK_DIV4
 # Fill snapshot. qctl loads fill_snap only when phase is 3, at the clk_core edges that
 # are also clk_div4 edges, so it holds for the whole clk_div4 period of the scheduler.
+# At the clk_div4 edges that the core reset forces, the result registers that take it
+# load their reset values.
 set_multicycle_path -setup 4 -start \
   -from [get_cells u_qctl/fill_snap*] -to [get_clocks clk_div4]
 set_multicycle_path -hold 3 -start \
@@ -129,7 +136,8 @@ set_multicycle_path -hold 3 -start \
 # Rate RAM writes from the config agent. The agent loads its rate port registers
 # (rate_ce, rate_we, rate_page, rate_addr, rate_wdata) only on rate_start and rate_end,
 # both qualified by div4_last, so they hold for the whole clk_div4 period ahead of
-# the RAM edge.
+# the RAM edge. The rate RAM enables are held low by rst in the core reset, so its
+# forced clk_div4 edges take nothing from the port.
 set rate_port [get_cells {u_ahb/rate_ce* u_ahb/rate_we* u_ahb/rate_page* u_ahb/rate_addr* u_ahb/rate_wdata*}]
 set_multicycle_path -setup 4 -start -from $rate_port -to [get_clocks clk_div4]
 set_multicycle_path -hold 3 -start -from $rate_port -to [get_clocks clk_div4]
@@ -138,6 +146,8 @@ set_multicycle_path -hold 3 -start -from $rate_port -to [get_clocks clk_div4]
 # Scheduler results. The refill writes inc_a and inc_b, and qctl writes en_a, en_b and
 # its flush request, only when res_valid meets phase 3 (inc_write in the refill), in
 # the last clk_core cycle of the clk_div4 period, so the results have four clk_core periods.
+# The core reset clears phase, so the first load after it comes four periods after the
+# last forced clk_div4 edge.
 set result_loads [get_cells {u_refill/inc_a* u_refill/inc_b* u_qctl/en_a* u_qctl/en_b* u_qctl/flush_stage1* u_qctl/flush_flow*}]
 set_multicycle_path -setup 4 -end -from [get_cells u_sched/res_*] -to $result_loads
 set_multicycle_path -hold 3 -end -from [get_cells u_sched/res_*] -to $result_loads

@@ -417,7 +417,6 @@ module fsr #(
     .clk_core      (clk_core),
     .rst           (rst),
     .scan_en       (scan_en),
-    .core_run      (core_run),
     .phase         (phase),
     .page_valid    (page_valid),
     .page_act      (page_act),

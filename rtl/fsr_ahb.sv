@@ -24,7 +24,6 @@ module fsr_ahb #(
     input  logic        clk_core,
     input  logic        rst,
     input  logic        scan_en,   // test enable of the clock gates
-    input  logic        core_run,
     input  logic [1:0]  phase,
 
     // PAGE STATE AND SWITCH
@@ -97,6 +96,7 @@ module fsr_ahb #(
 
     // CORE SIGNALS INTO HCLK
     logic       ack;
+    logic       agent_run;
     logic [7:0] events;
     logic       core_run_hclk;
     logic       ack_hclk;
@@ -106,7 +106,7 @@ module fsr_ahb #(
         .WIDTH (1)
     ) u_run_sync (
         .clk (hclk),
-        .d   (core_run),
+        .d   (agent_run),
         .q   (core_run_hclk)
     );
 
@@ -167,8 +167,7 @@ module fsr_ahb #(
     logic [27:0] command_wdata;
     logic [31:0] agent_rdata;
     logic        agent_err;
-    logic [1:0]  run_low_count;
-    logic        core_lost;
+    logic        reset_seen;
 
     // A new address phase is taken only while this port drives hreadyout high.
     always_comb begin
@@ -179,7 +178,7 @@ module fsr_ahb #(
                     bus_next = BUS_ERROR1;
                 end else if (own_request & ack_hclk) begin
                     bus_next = BUS_LAST;
-                end else if (!core_run_hclk & (~own_request | core_lost)) begin
+                end else if (!core_run_hclk) begin
                     bus_next = BUS_ERROR1;
                 end
             end
@@ -290,24 +289,21 @@ module fsr_ahb #(
     end
 
     // REQUEST TO THE AGENT
-    // An issued request is given up only after core_run has read low for four hclk cycles. By then
-    // the core reset has outlasted the request's rise by several clk_core cycles, so the agent will
-    // refuse it after the reset rather than execute it.
+    // A request that loses its transfer stays up until the agent answers it, so every request is
+    // acknowledged exactly once. The agent refuses every request raised before this side has seen
+    // the core reset, so an access answered ERROR here is never executed later.
+    assign issue = (bus_state == BUS_CORE) & ~own_request & ~req & ~ack_hclk & core_run_hclk;
+
+    // Tells the agent that the core reset has been seen here with no handshake open.
     always_ff @(posedge hclk) begin
         if (hrst) begin
-            run_low_count <= 2'd0;
+            reset_seen <= 1'b0;
         end else if (core_run_hclk) begin
-            run_low_count <= 2'd0;
-        end else if (run_low_count != 2'd3) begin
-            run_low_count <= run_low_count + 2'd1;
+            reset_seen <= 1'b0;
+        end else if (!req & !ack_hclk) begin
+            reset_seen <= 1'b1;
         end
     end
-
-    assign core_lost = run_low_count == 2'd3;
-
-    // A request that loses its transfer stays up until the agent answers it,
-    // so every request is acknowledged exactly once.
-    assign issue = (bus_state == BUS_CORE) & ~own_request & ~req & ~ack_hclk & core_run_hclk;
 
     always_ff @(posedge hclk) begin
         if (hrst) begin
@@ -357,6 +353,8 @@ module fsr_ahb #(
 
     // AGENT HANDSHAKE
     logic req_core;
+    logic reset_seen_core;
+    logic refuse;
 
     fsr_sync #(
         .WIDTH (1)
@@ -366,9 +364,38 @@ module fsr_ahb #(
         .q   (req_core)
     );
 
+    fsr_sync #(
+        .WIDTH (1)
+    ) u_reset_seen_sync (
+        .clk (clk_core),
+        .d   (reset_seen),
+        .q   (reset_seen_core)
+    );
+
+    // RUN FLAG
+    // After a core reset the agent refuses every request until agent_run has fallen and risen
+    // again through hclk. agent_run falls only once hclk has taken its last rise and rises only
+    // once hclk has seen it low with no handshake open, so a reset of any length is seen in hclk
+    // and no request raised before it is executed after it.
+    always_ff @(posedge clk_core) begin
+        if (rst) begin
+            refuse <= 1'b1;
+        end else if (!agent_run & reset_seen_core) begin
+            refuse <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if ((rst | refuse) & !reset_seen_core) begin
+            agent_run <= 1'b0;
+        end else if (!rst & refuse & reset_seen_core) begin
+            agent_run <= 1'b1;
+        end
+    end
+
     typedef enum logic [3:0] {
-        AGENT_ARM,
         AGENT_IDLE,
+        AGENT_REFUSE,
         AGENT_DECODE,
         AGENT_EXECUTE,
         AGENT_CAL_READ,
@@ -398,7 +425,6 @@ module fsr_ahb #(
     logic [27:0]  op_wdata;
     logic         op_page;
     logic         abandon;
-    logic [1:0]   arm_count;
     logic         capture;
     logic         executing;
     logic         div4_last;
@@ -408,7 +434,7 @@ module fsr_ahb #(
     logic         result_error;
     logic [31:0]  result_data;
 
-    assign capture = (agent_state == AGENT_IDLE) & req_core;
+    assign capture = (agent_state == AGENT_IDLE) & req_core & ~refuse;
     assign executing = agent_state == AGENT_EXECUTE;
     assign div4_last = phase == 2'd3;
 
@@ -632,8 +658,8 @@ module fsr_ahb #(
         result_error = 1'b0;
         result_data = 32'd0;
         case (agent_state)
-            AGENT_ARM: begin
-                result_valid = req_core;
+            AGENT_REFUSE: begin
+                result_valid = 1'b1;
                 result_error = 1'b1;
             end
             AGENT_EXECUTE: begin
@@ -688,9 +714,8 @@ module fsr_ahb #(
         endcase
     end
 
-    // Held while ack is high, so no reset, and the gate takes result_valid alone. With the reset in
-    // its enable, a core reset under a raised ack would load data 0 without the error one edge
-    // before AGENT_ARM sets it, and the access could complete OKAY.
+    // Held while ack is high, so no reset, and the gate takes result_valid alone. The words load only
+    // between a request's rise and its ack, when hclk can no longer see the previous ack.
     logic gclk_result;
 
     fsr_icg u_icg_result (
@@ -706,21 +731,13 @@ module fsr_ahb #(
     end
 
     // AGENT SEQUENCE
-    // After a core reset, req is watched for three cycles, longer than its synchronizer, so a request
-    // raised before the reset ended is refused with an error and never executed.
+    // The core reset leaves ack to the handshake, so an ack raised before the reset stays up with
+    // its words until req falls. A request that finds ack low after the reset is refused.
     // A result whose request fell meanwhile (hresetn) is dropped without an acknowledge.
     always_ff @(posedge clk_core) begin
         if (rst) begin
-            arm_count <= 2'd0;
-        end else if (agent_state == AGENT_ARM) begin
-            arm_count <= arm_count + 2'd1;
-        end
-    end
-
-    always_ff @(posedge clk_core) begin
-        if (rst) begin
             abandon <= 1'b0;
-        end else if (capture | (agent_state == AGENT_ARM)) begin
+        end else if ((agent_state == AGENT_IDLE) & req_core) begin
             abandon <= 1'b0;
         end else if (!req_core) begin
             abandon <= 1'b1;
@@ -728,22 +745,27 @@ module fsr_ahb #(
     end
 
     always_ff @(posedge clk_core) begin
-        if (rst) begin
-            agent_state <= AGENT_ARM;
+        if (!req_core) begin
             ack <= 1'b0;
+        end else if (!rst & (agent_state == AGENT_RESPOND) & !abandon) begin
+            ack <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (rst) begin
+            agent_state <= AGENT_ACK;
         end else begin
             case (agent_state)
-                AGENT_ARM: begin
-                    if (req_core) begin
-                        agent_state <= AGENT_RESPOND;
-                    end else if (arm_count == 2'd2) begin
-                        agent_state <= AGENT_IDLE;
-                    end
-                end
                 AGENT_IDLE: begin
-                    if (req_core) begin
+                    if (req_core & refuse) begin
+                        agent_state <= AGENT_REFUSE;
+                    end else if (req_core) begin
                         agent_state <= AGENT_DECODE;
                     end
+                end
+                AGENT_REFUSE: begin
+                    agent_state <= AGENT_RESPOND;
                 end
                 AGENT_DECODE: begin
                     agent_state <= AGENT_EXECUTE;
@@ -782,13 +804,13 @@ module fsr_ahb #(
                         agent_state <= AGENT_IDLE;
                     end else begin
                         agent_state <= AGENT_ACK;
-                        ack <= 1'b1;
                     end
                 end
                 default: begin
                     if (!req_core) begin
                         agent_state <= AGENT_IDLE;
-                        ack <= 1'b0;
+                    end else if (!ack) begin
+                        agent_state <= AGENT_REFUSE;
                     end
                 end
             endcase
@@ -810,6 +832,20 @@ module fsr_ahb #(
     // MULTICYCLE CHECK
     // The rate port changes only at clk_div4 edges, so the rate RAM pins hold for a whole period.
     rate_port_stable: assert property (@(posedge clk_core) disable iff (rst || !mc_armed) !$past(div4_last) |-> $stable({rate_ce, rate_we, rate_page, rate_addr, rate_wdata}));
+
+    // RESULT HOLD CHECK
+    // The result words must not move while any stage of the ack path in hclk can still hold a 1.
+    // It stays armed through every later reset, where the hazard lies.
+    bit hold_armed = 1'b0;
+    logic ack_visible;
+
+    always @(posedge clk_core) begin
+      if (mc_armed) hold_armed <= 1'b1;
+    end
+
+    assign ack_visible = ack | u_ack_sync.first_stage | ack_hclk;
+
+    result_hold: assert property (@(posedge clk_core) disable iff (!hold_armed) ack_visible |=> $stable({agent_rdata, agent_err}));
     `endif
 
 endmodule

@@ -161,8 +161,9 @@ module fsr_buffer (
   assign read1 = rd_req & rd_bank;
   assign write0 = entry_write & !write_bank;
   assign write1 = entry_write & write_bank;
-  assign bank0_ce = read0 | write0;
-  assign bank1_ce = read1 | write1;
+  // Held low in the core reset, whose forced clk_div2 edges would cut the row's multicycle short.
+  assign bank0_ce = ~rst & (read0 | write0);
+  assign bank1_ce = ~rst & (read1 | write1);
   assign bank0_addr = read0 ? rd_row : next_free0;
   assign bank1_addr = read1 ? rd_row : next_free1;
 

@@ -113,11 +113,13 @@ module fsr_sched #(
   logic [27:0] rate_b_rdata;
   logic        agent_page;
 
-  assign rate_a_ce = read_a | (rate_ce & ~rate_page);
+  // The core reset forces clk_div4 edges at any phase, so the enables are held low while it is
+  // asserted and the multicycle paths into the macros are never taken early.
+  assign rate_a_ce = ~rst & (read_a | (rate_ce & ~rate_page));
   assign rate_a_we = ~read_a & rate_we;
   assign rate_a_addr = read_a ? visit : rate_addr;
 
-  assign rate_b_ce = read_b | (rate_ce & rate_page);
+  assign rate_b_ce = ~rst & (read_b | (rate_ce & rate_page));
   assign rate_b_we = ~read_b & rate_we;
   assign rate_b_addr = read_b ? visit : rate_addr;
 

@@ -87,13 +87,13 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb/req$*", "u_ahb/ack$*", "u_clkgen/core_run$*", "u_ahb/events[*"]
-reason = "AHB request and acknowledge levels, the core run flag and the sticky event bits"
+from = ["u_ahb/req$*", "u_ahb/ack$*", "u_ahb/agent_run$*", "u_ahb/reset_seen$*", "u_ahb/events[*"]
+reason = "AHB request and acknowledge levels, the agent's run flag and its reset-seen answer, and the sticky event bits"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb/command_*", "u_ahb/agent_rdata*", "u_ahb/agent_err*"]
-reason = "command and result words are held stable while their handshake level is up"
+reason = "command words change only while req is low and result words only between a request and its acknowledge, so neither moves while the other side can act on the level"
 
 # STRUCTURE
 [[allow]]
