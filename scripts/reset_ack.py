@@ -107,13 +107,19 @@ def main():
     with open(os.path.join(work, "run.log"), "w") as log:
         log.write(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
-    for line in lines[-28:]:
+    for line in lines[-120:]:
         print(line)
     if result.stderr.strip():
         print(result.stderr.strip()[-2000:])
     if result.returncode != 0:
         fail(f"on {source}: simulation ended with status {result.returncode} (build {built:.0f} s, run {ran:.0f} s)")
-    if not lines or lines[-1] != "RESET ACK PASS" or any(line.startswith("%Error") for line in lines):
+
+    # Verilator prefixes an assertion message with the time, so %Error is looked for anywhere
+    # in a line and on both streams.
+    asserted = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+    if asserted:
+        fail(f"on {source}: {len(asserted)} error messages from the simulation, first: {asserted[0].strip()}")
+    if not lines or lines[-1] != "RESET ACK PASS":
         fail(f"on {source}: last line is not RESET ACK PASS (build {built:.0f} s, run {ran:.0f} s)")
     print(f"RESET ACK PASS on {source} (build {built:.0f} s, run {ran:.0f} s)")
 

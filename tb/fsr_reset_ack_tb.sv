@@ -92,7 +92,9 @@ module fsr_reset_ack_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_CNT_HDR = 12'h024;
   localparam logic [11:0] ADDR_CAL_A = 12'h400;
+  localparam logic [11:0] ADDR_CAL_B = 12'h500;
   localparam logic [11:0] ADDR_FLOW = 12'h100;
   localparam logic [11:0] ADDR_RATE_A = 12'h600;
   localparam logic [31:0] ID_VALUE = 32'h4653_5201;
@@ -119,63 +121,125 @@ module fsr_reset_ack_tb;
   localparam int OKAY_WAITS = 5;
   localparam int ERROR_WAITS = 6;
   localparam int WATCHDOG_CYCLES = 64;
+  localparam real SHORT_TRIAL_NS = 10000.0;
 
   localparam int KIND_STATUS = 0;
   localparam int KIND_CAL = 1;
+  localparam int KIND_CTRL_BEHIND = 2;
+  localparam int KIND_COUNT_BEHIND = 3;
+  localparam int KIND_CTRL_IN_RESET = 4;
+  localparam int KIND_SERVED = 5;
+  localparam int KINDS = 6;
 
   // BUS MASTER
   int errors = 0;
+  int trial_kind = KIND_STATUS;
+  int kind_errors [KINDS];
 
+  // Every kind prints its first few errors, so a failing kind does not hide the next one.
   task automatic fail(input string text);
     errors++;
-    if (errors <= 20) $display("ERROR at %0.3f ns: %s", now_ps() / 1000.0, text);
+    kind_errors[trial_kind]++;
+    if (errors <= 20 || kind_errors[trial_kind] <= 6) $display("ERROR at %0.3f ns: %s", now_ps() / 1000.0, text);
+  endtask
+
+  // TRANSFER QUEUE
+  // Each address phase goes on the bus in the cycle after the one before it is taken, so
+  // transfers run back to back. With until_okay set, nothing is issued after the first OKAY
+  // response except a transfer already on the bus, which AHB does not allow to be withdrawn.
+  localparam int QUEUE_SIZE = 40;
+  bit queue_write [QUEUE_SIZE];
+  logic [11:0] queue_addr [QUEUE_SIZE];
+  logic [31:0] queue_wdata [QUEUE_SIZE];
+  bit queue_error [QUEUE_SIZE];
+  logic [31:0] queue_rdata [QUEUE_SIZE];
+  int queue_waits [QUEUE_SIZE];
+  longint queue_taken [QUEUE_SIZE];
+  longint queue_done [QUEUE_SIZE];
+
+  task automatic ahb_queue(inout int count, input bit until_okay);
+    int address = 0;   // next transfer for the address bus
+    int data = -1;     // transfer in its data phase
+    int address_waits = 0;
+    int waits = 0;
+    int resp_cycle = -1;
+    bit ready;
+    bit held = 0;
+    bit stop = 0;
+
+    // Inputs change and outputs are sampled at the falling edge, so both are stable at the
+    // rising edge that the slave uses.
+    forever begin
+      @(negedge hclk);
+      ahb_hwdata = (data >= 0 && queue_write[data]) ? queue_wdata[data] : 32'd0;
+      ready = ahb_hreadyout;
+
+      // data phase
+      if (data >= 0 && !ready) begin
+        if (ahb_hrdata != 32'd0) fail($sformatf("hrdata 0x%08h in a wait state of 0x%03h", ahb_hrdata, queue_addr[data]));
+        if (ahb_hresp && resp_cycle < 0) resp_cycle = waits;
+        waits++;
+        if (waits > WATCHDOG_CYCLES) hang($sformatf("no response to 0x%03h after %0d hclk cycles", queue_addr[data], waits));
+      end else if (data >= 0) begin
+        queue_error[data] = ahb_hresp;
+        queue_rdata[data] = ahb_hrdata;
+        queue_waits[data] = waits;
+        queue_done[data] = now_ps() + 2500;
+        if (ahb_hresp && (waits == 0 || resp_cycle != waits - 1))
+          fail($sformatf("ERROR response to 0x%03h not in two cycles (%0d waits, hresp from wait %0d)", queue_addr[data], waits, resp_cycle));
+        if (!ahb_hresp && resp_cycle >= 0)
+          fail($sformatf("OKAY response to 0x%03h with hresp high in wait %0d", queue_addr[data], resp_cycle));
+        if (queue_write[data] && ahb_hrdata != 32'd0)
+          fail($sformatf("hrdata 0x%08h at the end of a write to 0x%03h", ahb_hrdata, queue_addr[data]));
+        if (until_okay && !ahb_hresp) stop = 1;
+        data = -1;
+      end
+
+      // address phase
+      if (address < count && (held || !stop)) begin
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = queue_addr[address];
+        ahb_hwrite = queue_write[address];
+        ahb_hsize = 3'd2;
+        held = 1;
+        if (ready) begin
+          queue_taken[address] = now_ps() + 2500;
+          data = address;
+          waits = 0;
+          resp_cycle = -1;
+          address++;
+          address_waits = 0;
+          held = 0;
+        end else begin
+          address_waits++;
+          if (address_waits > WATCHDOG_CYCLES) hang($sformatf("address phase of 0x%03h never taken", queue_addr[address]));
+        end
+      end else begin
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        if (data < 0) break;
+      end
+    end
+    count = address;
+    @(posedge hclk);
+    ahb_hwdata = 32'd0;
   endtask
 
   task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output bit error, output logic [31:0] rdata, output int waits,
                             output longint taken, output longint done);
-    int resp_cycle;
+    int count = 1;
 
-    // Inputs change and outputs are sampled at the falling edge, so both are stable at the
-    // rising edge that the slave uses.
-    @(negedge hclk);
-    ahb_hsel = 1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = addr;
-    ahb_hwrite = write;
-    ahb_hsize = 3'd2;
-    waits = 0;
-    while (!ahb_hreadyout) begin
-      waits++;
-      if (waits > WATCHDOG_CYCLES) hang($sformatf("address phase of 0x%03h never taken", addr));
-      @(negedge hclk);
-    end
-    @(posedge hclk);
-    taken = now_ps();
-
-    @(negedge hclk);
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = write ? wdata : 32'd0;
-    waits = 0;
-    resp_cycle = -1;
-    while (!ahb_hreadyout) begin
-      if (ahb_hrdata != 32'd0) fail($sformatf("hrdata 0x%08h in a wait state of 0x%03h", ahb_hrdata, addr));
-      if (ahb_hresp && resp_cycle < 0) resp_cycle = waits;
-      waits++;
-      if (waits > WATCHDOG_CYCLES) hang($sformatf("no response to 0x%03h after %0d hclk cycles", addr, waits));
-      @(negedge hclk);
-    end
-    error = ahb_hresp;
-    rdata = ahb_hrdata;
-    if (error && (waits == 0 || resp_cycle != waits - 1))
-      fail($sformatf("ERROR response to 0x%03h not in two cycles (%0d waits, hresp from wait %0d)", addr, waits, resp_cycle));
-    if (!error && resp_cycle >= 0)
-      fail($sformatf("OKAY response to 0x%03h with hresp high in wait %0d", addr, resp_cycle));
-    if (write && rdata != 32'd0) fail($sformatf("hrdata 0x%08h at the end of a write to 0x%03h", rdata, addr));
-    @(posedge hclk);
-    done = now_ps();
-    ahb_hwdata = 32'd0;
+    queue_write[0] = write;
+    queue_addr[0] = addr;
+    queue_wdata[0] = wdata;
+    ahb_queue(count, 1'b0);
+    error = queue_error[0];
+    rdata = queue_rdata[0];
+    waits = queue_waits[0];
+    taken = queue_taken[0];
+    done = queue_done[0];
   endtask
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] wdata, output bit error);
@@ -258,15 +322,15 @@ module fsr_reset_ack_tb;
   endtask
 
   // RESULTS
-  int trials [2];
-  int okay_right [2];
-  int okay_wrong [2];
-  int error_hclk [2];
-  int error_agent [2];
-  int okay_first [2];
-  int okay_last [2];
+  int trials [KINDS];
+  int okay_right [KINDS];
+  int okay_wrong [KINDS];
+  int error_hclk [KINDS];
+  int error_agent [KINDS];
+  int okay_first [KINDS];
+  int okay_last [KINDS];
   int status_bit3 [2];
-  int waits_most [2];
+  int waits_most [KINDS];
 
   // TRIAL
   // A trial starts at an hclk rising edge. The reset falls offset_ps after the edge that takes
@@ -342,6 +406,384 @@ module fsr_reset_ack_tb;
     repeat (10) @(posedge hclk);
   endtask
 
+  // CORE RESET EDGES
+  longint reset_low_edge = 0;    // e0 of the last assertion
+  longint reset_high_edge = 0;   // e0 of the last release
+  bit reset_sampled = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n != reset_sampled) begin
+      if (rst_core_n) reset_high_edge = now_ps();
+      else reset_low_edge = now_ps();
+      reset_sampled = rst_core_n;
+    end
+  end
+
+  // rst_core_n changes half a clk_core period before an edge, so edge0 is the first edge that
+  // samples it low and the reset lasts length edges.
+  task automatic pulse_core_reset(input longint edge0, input int length);
+    if (edge0 - 500 < now_ps()) fail($sformatf("reset at %0d ps planned in the past", edge0));
+    #((edge0 - 500 - now_ps()) / 1000.0);
+    rst_core_n = 0;
+    #((edge0 + 1000 * length - 500 - now_ps()) / 1000.0);
+    rst_core_n = 1;
+  endtask
+
+  task automatic check_reset_edges(input string name, input longint edge0, input int length);
+    if (reset_low_edge != edge0 || reset_high_edge != edge0 + 1000 * length)
+      fail($sformatf("%s: reset sampled low at %0d ps and high at %0d ps, planned %0d ps and %0d ps",
+                     name, reset_low_edge, reset_high_edge, edge0, edge0 + 1000 * length));
+  endtask
+
+  function automatic string response(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  // STATUS POLL
+  task automatic poll_status(output bit served, output logic [31:0] status, output longint taken, output int first);
+    int count = QUEUE_SIZE;
+
+    for (int slot = 0; slot < QUEUE_SIZE; slot++) begin
+      queue_write[slot] = 1'b0;
+      queue_addr[slot] = ADDR_STATUS;
+      queue_wdata[slot] = 32'd0;
+    end
+    ahb_queue(count, 1'b1);
+    served = 0;
+    status = 32'd0;
+    taken = 0;
+    first = -1;
+    for (int slot = 0; slot < count && !served; slot++) begin
+      if (!queue_error[slot]) begin
+        served = 1;
+        status = queue_rdata[slot];
+        taken = queue_taken[slot];
+        first = slot;
+      end
+    end
+    if (!served) fail($sformatf("STATUS not answered OKAY in %0d back-to-back reads", count));
+  endtask
+
+  // IDLE CORE RESET
+  // Every trial of the short core resets starts from a long reset with the bus idle, which the
+  // hclk domain is sure to see, so a fault left by one trial does not spill into the next.
+  localparam int IDLE_RESET_EDGES = 40;
+
+  task automatic reset_core_idle();
+    bit served;
+    logic [31:0] status;
+    longint taken;
+    int first;
+
+    @(negedge clk_core);
+    rst_core_n = 0;
+    repeat (IDLE_RESET_EDGES) @(negedge clk_core);
+    rst_core_n = 1;
+    repeat (2) @(posedge hclk);
+    poll_status(served, status, taken, first);
+    if (served && (status & 32'h0000_0005) != 32'd0) fail($sformatf("STATUS 0x%08h after a reset with the bus idle", status));
+  endtask
+
+  // HEADER ERRORS
+  // A header with block count 0 is ignored and counts in CNT_HDR. Its parity bits are those of
+  // an all-zero word.
+  task automatic send_header_errors(input int count);
+    int sent = 0;
+    int cycles = 0;
+
+    in_start = 1;
+    in_data = '0;
+    in_parity = '0;
+    while (sent < count) begin
+      @(negedge clk_core);
+      in_valid = 1;
+      if (in_ready) sent++;
+      cycles++;
+      if (cycles > 100) begin
+        fail("in_ready low for 100 cycles with the core running");
+        break;
+      end
+    end
+    @(negedge clk_core);
+    in_valid = 0;
+    in_start = 0;
+  endtask
+
+  // RESULTS OF THE SHORT CORE RESETS
+  int planned [KINDS];
+  int count_zero = 0;
+  int pending_after [KINDS];
+  int active_after [KINDS];
+  int step_trials [KINDS][10];
+  int step_failed [KINDS][10];
+  localparam int SERVED_PLACES = 20;
+  int served_least [9][SERVED_PLACES];   // hclk cycles by reset length and place of e2
+  int served_first_edge [9];             // the read at the first hclk edge after e2 answered OKAY
+  int served_trials [9];
+
+  // CORE RESET BEHIND A PIPELINED ACCESS
+  // A CAL_B write is followed by a refused CTRL write, or a FLOW read by a CNT_HDR read, so the
+  // second waits in its data phase for the first. The pair first runs without a reset to find
+  // where the second address phase is taken at this hclk phase. It then runs again with e2
+  // between delay and delay + 1 ns after that edge.
+  localparam int PAIR_LEAD = 4;
+  localparam int DELAY_MOST = 6;
+  localparam int LENGTH_LEAST = 3;
+  localparam int LENGTH_MOST = 8;
+  localparam int BEHIND_PHASES = 4;
+
+  task automatic load_pair(input int kind, input int word, input logic [31:0] value, input int flow);
+    queue_write[0] = kind == KIND_CTRL_BEHIND;
+    queue_write[1] = kind == KIND_CTRL_BEHIND;
+    queue_wdata[0] = kind == KIND_CTRL_BEHIND ? value : 32'd0;
+    queue_wdata[1] = kind == KIND_CTRL_BEHIND ? 32'h0000_0001 : 32'd0;
+    queue_addr[0] = kind == KIND_CTRL_BEHIND ? ADDR_CAL_B + 12'(4 * word) : ADDR_FLOW + 12'(4 * flow);
+    queue_addr[1] = kind == KIND_CTRL_BEHIND ? ADDR_CTRL : ADDR_CNT_HDR;
+  endtask
+
+  task automatic run_behind_trial(input int kind, input int index, input int delay, input int length, input int phase);
+    int phase_ps = 40 + 125 * phase;
+    int word = index % CAL_WORDS;
+    logic [31:0] value;
+    logic [31:0] headers;
+    int errors_before;
+    int count;
+    longint spacing;
+    longint first_ps;
+    longint second_ps;
+    longint edge0;
+    bit first_error;
+    longint first_taken;
+    bit second_error;
+    logic [31:0] second_rdata;
+    int second_waits;
+    longint second_taken;
+    bit served;
+    logic [31:0] status;
+    longint taken;
+    int first;
+    string name;
+
+    value = (32'h0a00_0000 + 32'(index) * 32'h0001_0203) & 32'h0fff_ffff;
+    headers = 32'(2 + index % 5);
+    if (kind == KIND_CTRL_BEHIND) name = "CTRL write behind a CAL_B write";
+    else name = "CNT_HDR read behind a FLOW read";
+    name = $sformatf("%s, e2 %0.3f ns after its address phase, reset %0d edges, hclk %0d ps after clk_core",
+                     name, (1000 * (delay + 1) - phase_ps) / 1000.0, length, phase_ps);
+    errors_before = errors;
+
+    reset_core_idle();
+    activate_page_a();
+    if (kind == KIND_COUNT_BEHIND) send_header_errors(headers);
+    set_hclk_phase(phase_ps);
+
+    // without a reset
+    load_pair(kind, word, value, index % num_flows);
+    count = 2;
+    repeat (2) @(posedge hclk);
+    ahb_queue(count, 1'b0);
+    if (kind == KIND_CTRL_BEHIND && (queue_error[0] || !queue_error[1]))
+      fail($sformatf("%s: without a reset the CAL_B write gave %s and the CTRL write %s, expected OKAY and ERROR",
+                     name, response(queue_error[0]), response(queue_error[1])));
+    if (kind == KIND_COUNT_BEHIND && (queue_error[0] || queue_error[1] || queue_rdata[1] != headers))
+      fail($sformatf("%s: without a reset the FLOW read gave %s and the CNT_HDR read %s with %0d, expected OKAY and OKAY with %0d",
+                     name, response(queue_error[0]), response(queue_error[1]), queue_rdata[1], headers));
+    spacing = queue_taken[1] - queue_taken[0];
+    if (kind == KIND_COUNT_BEHIND) expect_read(ADDR_CNT_HDR, 32'hffff_ffff, headers);
+
+    // with the reset
+    repeat (4) @(posedge hclk);
+    first_ps = now_ps() + 5000 * PAIR_LEAD;
+    second_ps = first_ps + spacing;
+    edge0 = second_ps - phase_ps + 1000 * (delay - 1);
+    load_pair(kind, word, value, index % num_flows);
+    count = 2;
+    fork
+      pulse_core_reset(edge0, length);
+      begin
+        repeat (PAIR_LEAD - 1) @(posedge hclk);
+        ahb_queue(count, 1'b0);
+      end
+    join
+    first_error = queue_error[0];
+    first_taken = queue_taken[0];
+    second_error = queue_error[1];
+    second_rdata = queue_rdata[1];
+    second_waits = queue_waits[1];
+    second_taken = queue_taken[1];
+    if (first_taken != first_ps || second_taken != second_ps)
+      fail($sformatf("%s: address phases taken at %0d and %0d ps, planned %0d and %0d ps", name, first_taken, second_taken, first_ps, second_ps));
+    check_reset_edges(name, edge0, length);
+
+    trials[kind]++;
+    if (second_waits > waits_most[kind]) waits_most[kind] = second_waits;
+    if (second_error) begin
+      if (second_waits == 1) error_hclk[kind]++;
+      else error_agent[kind]++;
+    end else if (kind == KIND_CTRL_BEHIND) begin
+      okay_wrong[kind]++;
+      fail($sformatf("%s: OKAY, expected ERROR", name));
+    end else if (second_rdata == headers) begin
+      okay_right[kind]++;
+    end else begin
+      okay_wrong[kind]++;
+      if (second_rdata == 32'd0) count_zero++;
+      fail($sformatf("%s: OKAY with %0d, expected ERROR or OKAY with %0d", name, second_rdata, headers));
+    end
+
+    // after the reset
+    poll_status(served, status, taken, first);
+    if (served && status[2]) begin
+      pending_after[kind]++;
+      fail($sformatf("%s: switch pending after the reset (STATUS 0x%08h)", name, status));
+    end
+    if (served && status[0]) begin
+      active_after[kind]++;
+      fail($sformatf("%s: page active after the reset (STATUS 0x%08h)", name, status));
+    end
+    if (kind == KIND_CTRL_BEHIND && !first_error) expect_read(ADDR_CAL_B + 12'(4 * word), 32'h0fff_ffff, value);
+    if (kind == KIND_COUNT_BEHIND) expect_read(ADDR_CNT_HDR, 32'hffff_ffff, 32'd0);
+    step_trials[kind][delay]++;
+    if (errors > errors_before) step_failed[kind][delay]++;
+  endtask
+
+  // ACCESS TAKEN IN A CORE RESET
+  // A switch request with no page active has its address phase edges_before clk_core edges
+  // plus the hclk phase after e0. The trial fits when that edge lies 1 to 6 ns after e2 and e1
+  // of the release comes 0 to 4 ns after it.
+  localparam int SINGLE_LEAD = 4;
+
+  function automatic bit in_reset_fits(input int length, input int edges_before, input int phase);
+    int phase_ps = 40 + 125 * phase;
+    int after_edge2 = 1000 * (edges_before - 2) + phase_ps;
+    int to_release = 1000 * (length + 1 - edges_before) - phase_ps;
+    return after_edge2 >= 1000 && after_edge2 <= 6000 && to_release >= 0 && to_release <= 4000;
+  endfunction
+
+  task automatic run_in_reset_trial(input int length, input int edges_before, input int phase);
+    int phase_ps = 40 + 125 * phase;
+    int errors_before;
+    int count;
+    longint address_ps;
+    longint edge0;
+    bit error;
+    int waits;
+    longint taken;
+    bit served;
+    logic [31:0] status;
+    longint status_taken;
+    int first;
+    string name;
+
+    name = $sformatf("switch request %0.3f ns after e2, reset %0d edges, e1 of the release %0.3f ns after the address phase",
+                     (1000 * (edges_before - 2) + phase_ps) / 1000.0, length, (1000 * (length + 1 - edges_before) - phase_ps) / 1000.0);
+    errors_before = errors;
+
+    reset_core_idle();
+    set_hclk_phase(phase_ps);
+    address_ps = now_ps() + 5000 * SINGLE_LEAD;
+    edge0 = address_ps - phase_ps - 1000 * edges_before;
+    queue_write[0] = 1'b1;
+    queue_addr[0] = ADDR_CTRL;
+    queue_wdata[0] = 32'h0000_0001;
+    count = 1;
+    fork
+      pulse_core_reset(edge0, length);
+      begin
+        repeat (SINGLE_LEAD - 1) @(posedge hclk);
+        ahb_queue(count, 1'b0);
+      end
+    join
+    error = queue_error[0];
+    waits = queue_waits[0];
+    taken = queue_taken[0];
+    if (taken != address_ps) fail($sformatf("%s: address phase taken at %0d ps, planned %0d ps", name, taken, address_ps));
+    check_reset_edges(name, edge0, length);
+
+    trials[KIND_CTRL_IN_RESET]++;
+    if (waits > waits_most[KIND_CTRL_IN_RESET]) waits_most[KIND_CTRL_IN_RESET] = waits;
+    if (error) begin
+      if (waits == 1) error_hclk[KIND_CTRL_IN_RESET]++;
+      else error_agent[KIND_CTRL_IN_RESET]++;
+    end else begin
+      okay_wrong[KIND_CTRL_IN_RESET]++;
+      fail($sformatf("%s: OKAY, expected ERROR", name));
+    end
+
+    // after the reset
+    poll_status(served, status, status_taken, first);
+    if (served && status[2]) begin
+      pending_after[KIND_CTRL_IN_RESET]++;
+      fail($sformatf("%s: switch pending after the reset (STATUS 0x%08h)", name, status));
+    end
+    if (served && status[0]) begin
+      active_after[KIND_CTRL_IN_RESET]++;
+      fail($sformatf("%s: page active after the reset (STATUS 0x%08h)", name, status));
+    end
+    step_trials[KIND_CTRL_IN_RESET][length]++;
+    if (errors > errors_before) step_failed[KIND_CTRL_IN_RESET][length]++;
+  endtask
+
+  // SERVED AGAIN
+  // With the bus idle, a reset of length edges is released and STATUS is read back to back
+  // from the start-th hclk edge after e2 of the release. A read answered ERROR takes two hclk
+  // cycles, so starting at the first and at the second edge finds the first edge served.
+  // Places 0 to 19 put e2 of the release at 250 ps steps over one hclk period.
+  task automatic run_served_trial(input int length, input int start, input int place);
+    int phase_ps = 40 + 250 * (place % 4);
+    int edge_index;
+    int cycles;
+    longint edge0;
+    longint release_edge2;
+    longint planned_ps;
+    bit served;
+    logic [31:0] status;
+    longint taken;
+    int first;
+    string name;
+
+    name = $sformatf("STATUS after a reset of %0d edges, place %0d, reads from hclk edge %0d", length, place, start);
+
+    reset_core_idle();
+    set_hclk_phase(phase_ps);
+    edge0 = now_ps() - phase_ps + 1000 * (3 + place / 4);
+    release_edge2 = edge0 + 1000 * (length + 2);
+    edge_index = int'((release_edge2 - now_ps()) / 5000) + start;
+    planned_ps = now_ps() + 5000 * edge_index;
+    fork
+      pulse_core_reset(edge0, length);
+      begin
+        repeat (edge_index - 1) @(posedge hclk);
+        poll_status(served, status, taken, first);
+      end
+    join
+    if (queue_taken[0] != planned_ps) fail($sformatf("%s: first read taken at %0d ps, planned %0d ps", name, queue_taken[0], planned_ps));
+    check_reset_edges(name, edge0, length);
+
+    trials[KIND_SERVED]++;
+    served_trials[length]++;
+    if (served) begin
+      cycles = int'((taken - release_edge2 + 4999) / 5000);
+      if (cycles < served_least[length][place]) served_least[length][place] = cycles;
+      if (start == 1 && first == 0) served_first_edge[length]++;
+      if ((status & 32'h0000_0005) != 32'd0) begin
+        okay_wrong[KIND_SERVED]++;
+        fail($sformatf("%s: STATUS 0x%08h, expected no page active and no switch pending", name, status));
+      end else okay_right[KIND_SERVED]++;
+    end
+  endtask
+
+  function automatic string step_text(input int kind, input int low, input int high, input bit span);
+    string text = "";
+    for (int step = low; step <= high; step++) begin
+      if (step > low) text = {text, ", "};
+      if (span) text = {text, $sformatf("%0d to %0d ns", step, step + 1)};
+      else text = {text, $sformatf("%0d edges", step)};
+      text = {text, $sformatf(" %0d of %0d", step_failed[kind][step], step_trials[kind][step])};
+    end
+    return text;
+  endfunction
+
   // SWEEP
   int from_ps = -80000;
   int to_ps = 120000;
@@ -359,9 +801,40 @@ module fsr_reset_ack_tb;
              trials[KIND_CAL], error_hclk[KIND_CAL] + error_agent[KIND_CAL], error_hclk[KIND_CAL], error_agent[KIND_CAL], okay_wrong[KIND_CAL]);
     $display("longest response: %0d wait states for STATUS, %0d for CAL_A", waits_most[KIND_STATUS], waits_most[KIND_CAL]);
     $display("STATUS sched_ready in OKAY reads: %0d at 0, %0d at 1", status_bit3[0], status_bit3[1]);
-    $display("sweep %0.2f to %0.2f ns from the address phase in %0d ps steps, hclk edges 40 to 915 ps after clk_core, %0d errors",
-             from_ps / 1000.0, (to_ps - step_ps) / 1000.0, step_ps, errors);
-    if (errors == 0 && trials[KIND_STATUS] == offsets && trials[KIND_CAL] == offsets) begin
+    $display("sweep %0.2f to %0.2f ns from the address phase in %0d ps steps, hclk edges 40 to 915 ps after clk_core",
+             from_ps / 1000.0, (to_ps - step_ps) / 1000.0, step_ps);
+
+    $display("CTRL write behind a CAL_B write: %0d trials, %0d ERROR (%0d decided in hclk, %0d from the agent), %0d OKAY, %0d with a switch pending after the reset, %0d with a page active after the reset",
+             trials[KIND_CTRL_BEHIND], error_hclk[KIND_CTRL_BEHIND] + error_agent[KIND_CTRL_BEHIND], error_hclk[KIND_CTRL_BEHIND], error_agent[KIND_CTRL_BEHIND],
+             okay_wrong[KIND_CTRL_BEHIND], pending_after[KIND_CTRL_BEHIND], active_after[KIND_CTRL_BEHIND]);
+    $display("CTRL write behind a CAL_B write, failing trials by e2 after its address phase: %s", step_text(KIND_CTRL_BEHIND, 0, DELAY_MOST, 1));
+    $display("CNT_HDR read behind a FLOW read: %0d trials, %0d ERROR (%0d decided in hclk, %0d from the agent), %0d OKAY with the count before the reset, %0d OKAY with another value (%0d with 0), %0d with a switch pending after the reset, %0d with a page active after the reset",
+             trials[KIND_COUNT_BEHIND], error_hclk[KIND_COUNT_BEHIND] + error_agent[KIND_COUNT_BEHIND], error_hclk[KIND_COUNT_BEHIND], error_agent[KIND_COUNT_BEHIND],
+             okay_right[KIND_COUNT_BEHIND], okay_wrong[KIND_COUNT_BEHIND], count_zero, pending_after[KIND_COUNT_BEHIND], active_after[KIND_COUNT_BEHIND]);
+    $display("CNT_HDR read behind a FLOW read, failing trials by e2 after its address phase: %s", step_text(KIND_COUNT_BEHIND, 0, DELAY_MOST, 1));
+    $display("switch request taken in a core reset: %0d trials, %0d ERROR (%0d decided in hclk, %0d from the agent), %0d OKAY, %0d with a switch pending after the reset, %0d with a page active after the reset",
+             trials[KIND_CTRL_IN_RESET], error_hclk[KIND_CTRL_IN_RESET] + error_agent[KIND_CTRL_IN_RESET], error_hclk[KIND_CTRL_IN_RESET], error_agent[KIND_CTRL_IN_RESET],
+             okay_wrong[KIND_CTRL_IN_RESET], pending_after[KIND_CTRL_IN_RESET], active_after[KIND_CTRL_IN_RESET]);
+    $display("switch request taken in a core reset, failing trials by reset length: %s", step_text(KIND_CTRL_IN_RESET, LENGTH_LEAST, LENGTH_MOST, 0));
+    $display("longest response: %0d wait states for the CTRL write behind CAL_B, %0d for CNT_HDR, %0d for the switch request in reset",
+             waits_most[KIND_CTRL_BEHIND], waits_most[KIND_COUNT_BEHIND], waits_most[KIND_CTRL_IN_RESET]);
+    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++) begin
+      int earliest = 1000;
+      int latest = -1;
+      for (int place = 0; place < SERVED_PLACES; place++) begin
+        if (served_least[length][place] < earliest) earliest = served_least[length][place];
+        if (served_least[length][place] < 1000 && served_least[length][place] > latest) latest = served_least[length][place];
+      end
+      $display("served again after a reset of %0d edges: first OKAY STATUS address phase %0d to %0d hclk cycles after e2 of the release over %0d places of e2 (%0d trials), read at the first hclk edge after e2 OKAY in %0d of %0d",
+               length, earliest, latest, SERVED_PLACES, served_trials[length], served_first_edge[length], SERVED_PLACES);
+    end
+    $display("STATUS reads after a short reset: %0d trials, %0d OKAY with no page active and no switch pending, %0d OKAY with other data",
+             trials[KIND_SERVED], okay_right[KIND_SERVED], okay_wrong[KIND_SERVED]);
+    $display("%0d errors", errors);
+
+    if (errors == 0 && trials[KIND_STATUS] == offsets && trials[KIND_CAL] == offsets && trials[KIND_CTRL_BEHIND] == planned[KIND_CTRL_BEHIND]
+        && trials[KIND_COUNT_BEHIND] == planned[KIND_COUNT_BEHIND] && trials[KIND_CTRL_IN_RESET] == planned[KIND_CTRL_IN_RESET]
+        && trials[KIND_SERVED] == planned[KIND_SERVED]) begin
       $display("RESET ACK PASS");
       $finish;
     end else begin
@@ -385,6 +858,14 @@ module fsr_reset_ack_tb;
       $display("RESET ACK FAIL");
       $fatal(1);
     end
+    planned[KIND_CTRL_BEHIND] = (DELAY_MOST + 1) * (LENGTH_MOST - LENGTH_LEAST + 1) * BEHIND_PHASES;
+    planned[KIND_COUNT_BEHIND] = planned[KIND_CTRL_BEHIND];
+    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int edges_before = 0; edges_before <= LENGTH_MOST + 1; edges_before++)
+          if (in_reset_fits(length, edges_before, phase)) planned[KIND_CTRL_IN_RESET]++;
+    planned[KIND_SERVED] = (LENGTH_MOST - LENGTH_LEAST + 1) * SERVED_PLACES * 2;
+    foreach (served_least[length, place]) served_least[length][place] = 1000;
 
     // BRING-UP
     repeat (4) @(posedge hclk);
@@ -408,6 +889,7 @@ module fsr_reset_ack_tb;
     // TRIALS
     // hclk phases step by 125 ps, so no hclk edge and no reset edge meets a clk_core edge.
     for (int kind = 0; kind < 2; kind++) begin
+      trial_kind = kind;
       for (int index = 0; index < offsets; index++) begin
         activate_page_a();
         set_hclk_phase(40 + 125 * ((3 * index + kind) % 8));
@@ -415,13 +897,40 @@ module fsr_reset_ack_tb;
       end
     end
     activate_page_a();
+
+    // SHORT CORE RESETS
+    // Each combination of e2 delay and reset length sees four of the eight hclk phases, odd
+    // and even combinations taking the other four.
+    for (int kind = KIND_CTRL_BEHIND; kind <= KIND_COUNT_BEHIND; kind++) begin
+      int index = 0;
+      trial_kind = kind;
+      for (int delay = 0; delay <= DELAY_MOST; delay++)
+        for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+          for (int turn = 0; turn < BEHIND_PHASES; turn++) begin
+            run_behind_trial(kind, index, delay, length, (2 * turn + delay + length) % 8);
+            index++;
+          end
+    end
+
+    trial_kind = KIND_CTRL_IN_RESET;
+    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+      for (int phase = 0; phase < 8; phase++)
+        for (int edges_before = 0; edges_before <= LENGTH_MOST + 1; edges_before++)
+          if (in_reset_fits(length, edges_before, phase)) run_in_reset_trial(length, edges_before, phase);
+
+    trial_kind = KIND_SERVED;
+    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+      for (int place = 0; place < SERVED_PLACES; place++)
+        for (int start = 1; start <= 2; start++) run_served_trial(length, start, place);
+
+    reset_core_idle();
     finish_bench();
   end
 
   // WATCHDOG
   initial begin
     #1;
-    #(50000.0 + 3000.0 * 2 * offsets);
+    #(50000.0 + 3000.0 * 2 * offsets + SHORT_TRIAL_NS * (planned[KIND_CTRL_BEHIND] + planned[KIND_COUNT_BEHIND] + planned[KIND_CTRL_IN_RESET] + planned[KIND_SERVED]));
     fail("simulation time limit");
     finish_bench();
   end

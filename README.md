@@ -128,7 +128,8 @@ doc/integration.rst.
   after its reset falls); a core reset under a raised acknowledge reloads the
   result words while hclk still samples them; and the rate port's multicycle
   does not hold at the clk_div4 edge that a reset forces. Each needs an RTL or
-  constraint change and a new layout.
+  constraint change and a new layout. The short core resets of `make
+  reset-ack` fail on the first of these.
 - clk_core skew at SS is 70.4 ps on the final database against 80 ps, a
   margin of 9.6 ps that rests on the routed clock pass's two rounds; the
   tree stage alone leaves 89.0 ps once routed (run h6, as run h5).
@@ -182,8 +183,9 @@ doc/integration.rst.
   printed "FLOW count not found (0 registers answered OKAY)" and BENCH FAIL.
   The patch is not a sign-off fault: the design's bench fails on it as well,
   so sign-off's fault list would not show which bench caught it.
-- The reset sweep crosses only long core resets, eight hclk phases and one
-  kind of refused write (to the active page), and never `hresetn`.
+- The reset sweep crosses long core resets across one access, short ones (3
+  to 8 edges) behind a pipelined CAL_B write or FLOW read and across one
+  switch request, and never `hresetn`.
 - Mutants: `res_va` stuck at 1 (rtl/fsr_sched.sv, loop filter results)
   survives. It is read only by the `en_a` write in qctl and the `inc_a` write
   in the refill, both gated by `res_valid`. Stuck at 1, it adds writes only in
@@ -240,7 +242,7 @@ database, and the floorplan and scan check (scripts/check_floorplan.tcl).
 | `make four-state` | four-state simulation: no output unknown after reset |
 | `make check-macro-clocks` | each macro clock pin reaches its root through buffers and the divider gates only |
 | `make gated-share` | share of the flops that load on an enable clocked through a register gate |
-| `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write |
+| `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write, core resets of 3 to 8 edges behind a pipelined access and across a switch request, and the hclk cycles until core registers are served again |
 | `make random-start` | the testbench from random and all-ones starts with the assertions armed |
 | `make signoff` | every stage to GDS, the whole sign-off, and the scripts above (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views in build/handoff, and each mode's tool-written SDC read back against the netlist |
