@@ -6,7 +6,7 @@ OPENROAD := openroad -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan place-paths check-flavours check-macro-clocks gated-share reset-ack random-start picture clock-report scan-shift four-state signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final early check-floorplan place-paths check-flavours check-macro-clocks forced-edges gated-share reset-ack random-start picture clock-report scan-shift four-state signoff clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -133,6 +133,9 @@ scan-shift: final
 check-macro-clocks: final
 	$(OPENROAD) scripts/check_macro_clocks.tcl
 
+forced-edges: final
+	$(OPENROAD) scripts/forced_edges.tcl
+
 gated-share:
 	yosys -c scripts/gated_share.tcl
 
@@ -154,6 +157,7 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-macro-clocks || status=1; \
+	$(MAKE) forced-edges || status=1; \
 	$(MAKE) gated-share || status=1; \
 	$(MAKE) reset-ack || status=1; \
 	$(MAKE) random-start || status=1; \

@@ -8,7 +8,9 @@ rules, and the plan and interface carry every fix. Rows T1 and T2 record two
 AHB reset cases settled while the RTL was written. Rows G1 to G3 come from
 the review of the release 1.1 plan (register clock gating), which read the
 requirements, the whole plan and the released design. Rows F1 to F5 come from
-the review of the release 1.2 plan (64 flows) in the same way. Bench runs are named by
+the review of the release 1.2 plan (64 flows) in the same way. Rows H1 to H3
+are faults of release 1.2 where a core reset meets the AHB handshake and the
+divider gates, repaired for release 1.3. Bench runs are named by
 their ``+test=`` plusarg. Each multicycle exception has an assertion that its
 source holds over the window, in the unit that owns it.
 
@@ -285,3 +287,46 @@ source holds over the window, in the unit that owns it.
        data blocks per cycle and no admitted unit lost: 1.6303 on the RTL,
        235 units refused and counted, 508 of 512 rows held when full. It
        reports the rows of the whole buffer, not of each bank.
+   * - H1
+     - A core register access caught by a core reset could be answered OKAY
+       and executed after the reset. hclk issued requests from a copy of
+       ``core_run`` that lags e2 by 2 to 3 hclk cycles and may miss a short
+       reset, and the agent refused requests only in the three cycles after
+       its reset. A switch request taken in the reset or waiting behind
+       another access left a switch pending after it.
+     - serious
+     - The agent drives its own run flag to hclk. It falls at the reset once
+       hclk has seen its last rise and rises only after hclk answers
+       ``reset_seen`` with no handshake open, and the agent refuses every
+       request until then. hclk answers ERROR as soon as it sees the flag
+       low.
+     - ``make reset-ack``: a refused CTRL write behind a CAL_B write, a
+       CNT_HDR read behind a FLOW read and a switch request taken in the
+       reset, resets of 3 to 8 edges at eight hclk phases (472 trials). On
+       commit eec600c they fail 108 of 168, 108 of 168 and 120 of 136. All
+       pass on commit add183b.
+   * - H2
+     - A core reset under a raised acknowledge dropped ``ack`` and reloaded
+       the result words at the next edge while hclk could still take the old
+       acknowledge, so the hclk flops could sample a changing word.
+     - serious
+     - The reset leaves ``ack`` to the handshake, and an acknowledge raised
+       before it falls only with its request. The words load only between a
+       request's rise and its acknowledge.
+     - Assertion ``result_hold`` in fsr_ahb: the words hold while ``ack``,
+       the first stage of its synchronizer or ``ack_hclk`` is high. Added to
+       commit eec600c alone, it fires in the reset sweep at 640.8 ns, and it
+       holds on commit add183b in every bench.
+   * - H3
+     - The divider gates open at every clk_core edge while ``rst`` is high, so
+       the first forced clk_div2 or clk_div4 edge comes one to three cycles
+       after a regular one. The write row and rate port multicycles are then
+       untrue, and the rate RAMs and banks could take a write from a port
+       that had not settled.
+     - serious
+     - ``rst`` holds the bank and rate RAM enables low. The constraints give
+       the reason of each multicycle at the forced edges.
+     - ``make forced-edges`` reports the 12 enables from the reset
+       synchronizer in one clk_core period at SS on the final wires, and the
+       write row and rate port slack in that period. It fails on release
+       1.2's database, where no enable depends on ``rst``.

@@ -352,8 +352,10 @@ groups at the end of these paths keep their exceptions, and each gate's
 enable is the exception's qualified enable.
 
 Paths between ``hclk`` and ``clk_core`` are a request and acknowledge
-handshake through two-flop synchronizers, with data held while the request is
-up. They are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
+handshake and the agent's run flag with its ``reset_seen`` answer, each
+through a two-flop synchronizer. The command words change only while the
+request is low and the result words only between a request and its
+acknowledge, a core reset included. They are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 with ``set_false_path -hold``.
 
 SRAM models

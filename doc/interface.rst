@@ -283,36 +283,37 @@ Registers marked hclk answer with no wait state. Registers marked core go
 through a handshake to the config agent in clk_core, and ``ahb_hreadyout`` is
 low until the agent answers. A core access takes 4 or 5 wait states,
 depending on the phase of hclk to clk_core, and one more when it ends in
-ERROR. Rate words also wait for clk_div4 edges, one or two more. An access
-whose address phase is taken in the last data cycle of another core access
-waits one more hclk cycle for the previous handshake to close. No access
+ERROR. Rate words also wait for clk_div4 edges, one or two more, and up to
+one more when refused. An access whose address phase is taken in the last
+data cycle of another core access waits up to one more hclk cycle for the
+previous handshake to close. No access
 outside the reset cases takes more than 16. An ERROR decided in hclk (format
 or core reset) is the usual two-cycle response with one wait state. An
 address outside the map is answered ERROR by the config agent, with the wait
 states of a core access. ``ahb_hrdata`` is 0 except in
 the last cycle of a read data phase.
 
-====================== ============ ===== ====== ====== =================================================
-address                name         side  access reset  contents
-====================== ============ ===== ====== ====== =================================================
-0x000                  ID           hclk  RO     fixed  0x4653_5201
-0x004                  CTRL         core  RW     0      switch request, see below
-0x008                  STATUS       core  RO     0      page state, see below
-0x00C                  EVENTS       core  W1C    0      sticky events, see below
-0x010                  IRQ_ENABLE   hclk  RW     0      [7:0] one enable per ``EVENTS`` bit
-0x014                  IRQ_STATUS   hclk  RO     0      [7:0] ``EVENTS`` synchronized into hclk
-0x020                  CNT_DROP     core  RC     0      [15:0] units not admitted
-0x024                  CNT_HDR      core  RC     0      [15:0] header errors
-0x028                  CNT_PAR      core  RC     0      [15:0] units with a data parity error
-0x02C                  CNT_CUT      core  RC     0      [15:0] units cut short
-0x030                  CNT_RDERR    core  RC     0      [15:0] rows failing the read-back check
-0x034                  CNT_POS      core  RC     0      [15:0] requests for positions at or above 160
-0x100 + 4f             FLOW[f]      core  RO     0      f below ``NUM_FLOWS``, see below
-0x400 + 4w             CAL_A[w]     core  RW     none   w below 40, [27:0] calendar word
-0x500 + 4w             CAL_B[w]     core  RW     none   w below 40, [27:0] calendar word
-0x600 + 4f             RATE_A[f]    core  RW     none   f below ``NUM_FLOWS``, [27:0] rate word
-0x700 + 4f             RATE_B[f]    core  RW     none   f below ``NUM_FLOWS``, [27:0] rate word
-====================== ============ ===== ====== ====== =================================================
+====================== ============ ===== ================ ====== =================================================
+address                name         side  access           reset  contents
+====================== ============ ===== ================ ====== =================================================
+0x000                  ID           hclk  RO               fixed  0x4653_5201
+0x004                  CTRL         core  RW               0      switch request, see below
+0x008                  STATUS       core  RO               0      page state, see below
+0x00C                  EVENTS       core  W1C              0      sticky events, see below
+0x010                  IRQ_ENABLE   hclk  RW               0      [7:0] one enable per ``EVENTS`` bit
+0x014                  IRQ_STATUS   hclk  RO               0      [7:0] ``EVENTS`` synchronized into hclk
+0x020                  CNT_DROP     core  RO, write clears 0      [15:0] units not admitted
+0x024                  CNT_HDR      core  RO, write clears 0      [15:0] header errors
+0x028                  CNT_PAR      core  RO, write clears 0      [15:0] units with a data parity error
+0x02C                  CNT_CUT      core  RO, write clears 0      [15:0] units cut short
+0x030                  CNT_RDERR    core  RO, write clears 0      [15:0] rows failing the read-back check
+0x034                  CNT_POS      core  RO, write clears 0      [15:0] requests for positions at or above 160
+0x100 + 4f             FLOW[f]      core  RO               0      f below ``NUM_FLOWS``, see below
+0x400 + 4w             CAL_A[w]     core  RW               none   w below 40, [27:0] calendar word
+0x500 + 4w             CAL_B[w]     core  RW               none   w below 40, [27:0] calendar word
+0x600 + 4f             RATE_A[f]    core  RW               none   f below ``NUM_FLOWS``, [27:0] rate word
+0x700 + 4f             RATE_B[f]    core  RW               none   f below ``NUM_FLOWS``, [27:0] rate word
+====================== ============ ===== ================ ====== =================================================
 
 At 64 flows ``FLOW``, ``RATE_A`` and ``RATE_B`` hold 64 words each (0x100 to
 0x1FC, 0x600 to 0x6FC and 0x700 to 0x7FC), so every word address in those
@@ -320,7 +321,7 @@ three ranges is mapped. 0x200 and the other gaps of the map still answer
 ERROR.
 
 Bits not listed read 0 and are ignored on write. The counters saturate at
-0xFFFF, and any write to a counter (RC) clears it. A write to a read-only
+0xFFFF. Any write to a counter clears it, and a read leaves it unchanged. A write to a read-only
 register is ignored and answered OKAY. ``CAL_*`` and ``RATE_*`` hold SRAM
 words, which are unknown until written and are kept through a core reset.
 
@@ -361,7 +362,8 @@ An access is answered ERROR, with no effect, in these cases:
 
 - the size is not 32 bits, the address is not aligned, or the address is not
   in the map (including f at or above ``NUM_FLOWS`` and w at or above 40)
-- a core register while the core domain is in reset, as seen in hclk
+- a core register whose address phase is taken while the core domain is in
+  reset, or before the hclk domain sees the config agent running again
 - a refused switch request
 - a read or write of ``CAL_X`` or ``RATE_X`` while page X is active or
   incoming (a switch to X pending), decided in the clk_core cycle in which the
@@ -413,9 +415,15 @@ effect, so the bus master must not start one. A core register access taken
 at h2 may see extra wait states while the handshake of an access cut by the
 reset closes.
 
-A core register access is served once the hclk domain sees the core domain
-running, two to three hclk cycles after e2, and is answered ERROR before
-that. An access still waiting for the agent when the core domain enters reset
+A core register access is served once the hclk domain sees the config agent
+running, and is answered ERROR before that, so an access whose address phase
+is taken while the core domain is in reset is answered ERROR and never
+executed. The agent runs again only after the hclk domain has seen the reset
+and every access caught by it has been answered. In the reset sweep of ``make
+reset-ack`` the first access served has its address phase 3 hclk cycles after
+e2 of the release after a 40-edge reset with the bus idle, 4 to 7 after a
+reset of 3 to 8 edges, and at most 12 after a reset that caught an access.
+An access still waiting for the agent when the core domain enters reset
 is answered ERROR. A write answered this way may have taken effect before the
 reset, but an access answered ERROR is never executed after its response. An
 access waiting for the agent when ``hresetn`` is asserted completes in the
@@ -458,13 +466,15 @@ Where requests meet
      - ERROR when a page is active, since both pages are then active or incoming.
    * - the switch and a request for position 0
      - The switch takes effect with the first request for position 0 after ``sched_ready``, and that request reads the new page.
+   * - a header against the request for position 0 that switches pages
+     - A header taken at the edge that takes the switching request, or later, is admitted by the new page's enables, and an earlier one by the old page's.
    * - a W1C write to ``EVENTS`` and an event of the same bit in one cycle
      - The bit stays set.
    * - a counter clear and an event in one cycle
      - The counter reads 1.
    * - a core register access while the core domain is in reset
-     - ERROR. ID, IRQ_ENABLE and IRQ_STATUS are served.
+     - ERROR, and never executed. ID, IRQ_ENABLE and IRQ_STATUS are served.
    * - ingress or egress while ``hresetn`` is low
      - Unaffected.
    * - first cycle after each reset
-     - Ingress and egress from e4, AHB from h2, and core registers once the core domain is seen running (see Resets).
+     - Ingress and egress from e4, AHB from h2, and core registers once the config agent is seen running (see Resets).

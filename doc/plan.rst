@@ -62,7 +62,7 @@ unit           clock                                 function
                                                      ``inc_a``, ``inc_b``, page state, idle fill,
                                                      11-cycle pipeline
 ``fsr_ahb``    hclk slave, clk_core agent            AHB-Lite slave, registers, interrupt, handshake
-                                                     to the config agent
+                                                     to the config agent, the agent's run flag
 ``fsr_clkgen`` clk_core                              phase counter, divider gates, reset synchronizer,
                                                      ``core_run``
 ============== ===================================== =================================================
@@ -430,10 +430,29 @@ RAM read data into the agent. There is no clk_div2 register between a read
 request and the macro, because such a register breaks the fixed latency for
 requests of one of the two phases.
 
+The core reset forces clk_div2 and clk_div4 edges at any phase, because both
+divider gates are held open while ``rst`` is high so that every divided-clock
+flop sees its synchronous reset. The bank and rate RAM enables are held low by
+``rst``, so a forced edge takes nothing through the write row or the rate port,
+and the scheduler registers that take ``fill_snap`` load their reset values
+there. The result loads need ``phase = 3``, which the reset clears, so the
+first load after it comes four periods after the last forced edge.
+
 Paths between hclk and clk_core are crossings. A level request and a level
-acknowledge each pass a ``fsr_sync``, data is held while the request is up,
-and the SDC bounds them with ``set_max_delay -ignore_clock_latency`` of 1.0 ns
-and ``set_false_path -hold``.
+acknowledge each pass a ``fsr_sync``. The command words change only while the
+request is low, and the result words only between a request's rise and its
+acknowledge, so neither moves while the other side can act on its level. A
+core reset leaves the acknowledge to the handshake, and an acknowledge raised
+before the reset falls only with its request. The SDC bounds these paths with
+``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``.
+
+The agent sends its own run flag, ``agent_run``, to hclk in place of
+``core_run``. It falls at a core reset once hclk has seen its last rise, and it
+rises again only when hclk answers ``reset_seen``, which hclk raises after it
+has seen the flag low with no handshake open. Until then the agent answers
+every request with ERROR and executes none. A reset of any length is
+therefore seen in hclk, every access that it catches is answered ERROR, and no
+request raised before it is executed after it.
 
 Modes
 -----
@@ -459,7 +478,7 @@ through a ``fsr_sync`` into the active-high ``rst``, and ``fsr_ahb`` does the
 same for ``hresetn`` into ``hrst``. All other flops reset synchronously,
 because ASAP7 scan flops have no asynchronous reset, so the clocks must run
 during reset. ``core_run`` rises the cycle after ``rst`` falls, and every port
-of the core domain is gated by it. Every register that feeds an output resets
+of the core domain is gated by it, the AHB agent through its own run flag. Every register that feeds an output resets
 to 0. The SRAMs keep their contents. After a core reset no page is active and
 the refill sends idles until software activates a page.
 

@@ -517,9 +517,11 @@ module fsr_reset_ack_tb;
   int step_trials [KINDS][10];
   int step_failed [KINDS][10];
   localparam int SERVED_PLACES = 20;
-  int served_least [9][SERVED_PLACES];   // hclk cycles by reset length and place of e2
-  int served_first_edge [9];             // the read at the first hclk edge after e2 answered OKAY
-  int served_trials [9];
+  localparam int LONG_RESET_EDGES = 40;  // seen in hclk well before its release
+  int served_least [LONG_RESET_EDGES + 1][SERVED_PLACES];   // hclk cycles by reset length and place of e2
+  int served_first_edge [LONG_RESET_EDGES + 1];             // the read at the first hclk edge after e2 answered OKAY
+  int served_trials [LONG_RESET_EDGES + 1];
+  int served_caught_most = -1;           // latest first OKAY after a reset that caught an access
 
   // CORE RESET BEHIND A PIPELINED ACCESS
   // A CAL_B write is followed by a refused CTRL write, or a FLOW read by a CNT_HDR read, so the
@@ -633,6 +635,8 @@ module fsr_reset_ack_tb;
 
     // after the reset
     poll_status(served, status, taken, first);
+    if (served && int'((taken - (edge0 + 1000 * (length + 2)) + 4999) / 5000) > served_caught_most)
+      served_caught_most = int'((taken - (edge0 + 1000 * (length + 2)) + 4999) / 5000);
     if (served && status[2]) begin
       pending_after[kind]++;
       fail($sformatf("%s: switch pending after the reset (STATUS 0x%08h)", name, status));
@@ -818,9 +822,10 @@ module fsr_reset_ack_tb;
     $display("switch request taken in a core reset, failing trials by reset length: %s", step_text(KIND_CTRL_IN_RESET, LENGTH_LEAST, LENGTH_MOST, 0));
     $display("longest response: %0d wait states for the CTRL write behind CAL_B, %0d for CNT_HDR, %0d for the switch request in reset",
              waits_most[KIND_CTRL_BEHIND], waits_most[KIND_COUNT_BEHIND], waits_most[KIND_CTRL_IN_RESET]);
-    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++) begin
+    foreach (served_trials[length]) begin
       int earliest = 1000;
       int latest = -1;
+      if (served_trials[length] == 0) continue;
       for (int place = 0; place < SERVED_PLACES; place++) begin
         if (served_least[length][place] < earliest) earliest = served_least[length][place];
         if (served_least[length][place] < 1000 && served_least[length][place] > latest) latest = served_least[length][place];
@@ -828,7 +833,9 @@ module fsr_reset_ack_tb;
       $display("served again after a reset of %0d edges: first OKAY STATUS address phase %0d to %0d hclk cycles after e2 of the release over %0d places of e2 (%0d trials), read at the first hclk edge after e2 OKAY in %0d of %0d",
                length, earliest, latest, SERVED_PLACES, served_trials[length], served_first_edge[length], SERVED_PLACES);
     end
-    $display("STATUS reads after a short reset: %0d trials, %0d OKAY with no page active and no switch pending, %0d OKAY with other data",
+    $display("served again after a reset that caught a CTRL write or CNT_HDR read: first OKAY STATUS address phase at most %0d hclk cycles after e2 of the release",
+             served_caught_most);
+    $display("STATUS reads after a short or long idle reset: %0d trials, %0d OKAY with no page active and no switch pending, %0d OKAY with other data",
              trials[KIND_SERVED], okay_right[KIND_SERVED], okay_wrong[KIND_SERVED]);
     $display("%0d errors", errors);
 
@@ -864,7 +871,7 @@ module fsr_reset_ack_tb;
       for (int phase = 0; phase < 8; phase++)
         for (int edges_before = 0; edges_before <= LENGTH_MOST + 1; edges_before++)
           if (in_reset_fits(length, edges_before, phase)) planned[KIND_CTRL_IN_RESET]++;
-    planned[KIND_SERVED] = (LENGTH_MOST - LENGTH_LEAST + 1) * SERVED_PLACES * 2;
+    planned[KIND_SERVED] = (LENGTH_MOST - LENGTH_LEAST + 2) * SERVED_PLACES * 2;
     foreach (served_least[length, place]) served_least[length][place] = 1000;
 
     // BRING-UP
@@ -922,6 +929,8 @@ module fsr_reset_ack_tb;
     for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
       for (int place = 0; place < SERVED_PLACES; place++)
         for (int start = 1; start <= 2; start++) run_served_trial(length, start, place);
+    for (int place = 0; place < SERVED_PLACES; place++)
+      for (int start = 1; start <= 2; start++) run_served_trial(LONG_RESET_EDGES, start, place);
 
     reset_core_idle();
     finish_bench();

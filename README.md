@@ -60,8 +60,8 @@ the final database.
 | flows | 48 to 64, planned 64 | 64 | met |
 | synthesized cells, cell area | about 47,000 cells; counts at 56 and 64 recorded | 49,766 cells, 7,430.6 um2 (45,910 at 56 flows) | recorded, 6% over the estimate |
 | die at 52% start, core 2:1 | at most 30,100 um2 | 123.228 x 242.460 um, 29,878 um2, aspect 2.003 | met |
-| throughput, sustained workload (20 flows) | at least 1.5625 data blocks per cycle | 1.72 | met |
-| throughput, all 64 flows active | at least 1.5625, no admitted unit lost | 1.6303, 235 units refused and counted, none lost; 508 of 512 rows held when full (bench, RTL) | met on RTL |
+| throughput, sustained workload: 20 flows picked at random, each on 8 of the 160 positions placed at random, units of 8, 12 and 16 blocks (20, 20 and 60%), one unit of each flow in turn in an order shuffled every round, back to back, measured over 14,000 cycles | at least 1.5625 data blocks per cycle | 1.72 | met |
+| throughput, all 64 flows active: 32 flows on 3 and 32 on 2 of the 160 positions, placed at random, units of 8, 12 and 16 blocks (20, 20 and 60%), as many units of each flow a round as it has positions, in an order shuffled every round, back to back after two 16-block units of every flow have filled the buffer, measured over 14,000 cycles | at least 1.5625, no admitted unit lost | 1.6303, 235 units refused and counted, none lost; 508 of 512 rows held when full (bench, RTL) | met on RTL |
 | latency | exactly 11 cycles | 11 | met |
 | coverage of the RTL | 90% of lines and branches | 99.3% lines, 98.6% branches | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (`res_va` survives) | met |
@@ -241,6 +241,7 @@ database, and the floorplan and scan check (scripts/check_floorplan.tcl).
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make four-state` | four-state simulation: no output unknown after reset |
 | `make check-macro-clocks` | each macro clock pin reaches its root through buffers and the divider gates only |
+| `make forced-edges` | at SS on the final wires, the bank and rate RAM enables held low by `rst` within one clk_core period, for the divider edges that a core reset forces, and the write row and rate port slack in that period |
 | `make gated-share` | share of the flops that load on an enable clocked through a register gate |
 | `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write, core resets of 3 to 8 edges behind a pipelined access and across a switch request, and the hclk cycles until core registers are served again |
 | `make random-start` | the testbench from random and all-ones starts with the assertions armed |
