@@ -122,9 +122,12 @@ bank alone has room for N/4 rows beyond the rows already reserved and not yet
 written. The decision uses the counts before the header's edge.
 
 At 64 flows the flows together can ask for every row of both banks. Because
-each bank must hold the new rows on its own, a unit can be refused near full
-occupancy while rows are still free in the other bank, and a full buffer holds
-at most 508 to 510 of its 512 rows. Such a unit is dropped and counted like
+each bank must hold the new rows on its own, a unit can be refused while
+rows are still free in the other bank, and a full buffer holds at most 508 to
+510 of its 512 rows. The two banks' free counts can drift apart by up to a
+whole bank, so a unit within its flow's 8 rows is always admitted only while
+at least 256 + u + N/4 rows are free, where u counts the rows reserved and
+not yet written. Such a unit is dropped and counted like
 any other refusal. The ingress is never stalled by a full buffer, and a unit
 once admitted is always delivered.
 
@@ -135,9 +138,11 @@ and ``CNT_HDR`` and ``EVENTS.HDR`` still count the other header errors.
 ``in_ready`` is registered. It is low while the core domain is in reset, and
 it is high in a cycle only if the write queue holds at most one entry after
 the edge that starts the cycle (three of the four entries free). In error-free
-traffic it stays high, so the demapper can send a word every cycle. It falls
-for a few cycles while the rows of a failed or cut-short unit are released,
-and for up to about 20 cycles while the rows of a disabled flow are freed.
+traffic with no disabled flow being freed it stays high, so the demapper can
+send a word every cycle. It falls
+while the rows of a failed or cut-short unit are released or the rows of a
+disabled flow are freed, for at most 63 cycles in a row, or 32 in error-free
+traffic.
 
 Egress
 ------

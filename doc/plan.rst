@@ -192,7 +192,13 @@ written over all flows.
   edge, or with no read the bank with more free rows (bank 0 on a tie). The row
   address is qctl's registered ``next_free0`` or ``next_free1``.
 - The last row of a unit with ``ok`` set commits the unit at its macro write
-  (``ccnt += unit_rows``, ``rcnt -= unit_rows``, ``wu := 0``).
+  (``ccnt += unit_rows``, ``rcnt -= unit_rows``, ``wu := 0``). A unit is
+  committed at most 12 cycles after its last word is taken, plus the cycles
+  in which the release walker holds the write queue. The last row enters the
+  queue two edges after its word, at most two entries and the write stage are
+  ahead of it, each takes one ``div2_last`` slot and a release one more, and
+  the row is written one slot after its pop. Error-free traffic needs at most
+  8 cycles.
 - A last row without ``ok``, or a discard marker, is not written. The walker
   frees the ``wu`` rows already written, one per clk_core cycle. It takes them
   from a small register of the rows that the unit in the write stage has
@@ -301,17 +307,36 @@ In blocks, the ingress carries 16/9 = 1.78, 12/7 = 1.71 or 8/5 = 1.60 blocks
 per cycle with units back to back, and the egress at most 2. All three counts
 are above the 100G line rate of 1.5625 blocks per clk_core cycle (100 Gb/s in
 64-bit payloads at 1 GHz). Rows complete at most every second cycle and the
-queue drains one row per clk_div2 cycle, so in error-free traffic the
-four-entry queue holds at most one row after any edge. ``in_ready`` is
-registered and is set only after an edge at which the queue holds at most one
-entry (three free), because two words can be in flight behind it. It falls in
-practice only while the walker runs, for a failed unit's release or a flush.
+queue drains one row per clk_div2 cycle, so in error-free traffic with the
+walker idle the four-entry queue holds at most one row after any edge.
+``in_ready`` is registered and is set only after an edge at which the queue
+holds at most one entry (three free), because two words can be in flight
+behind it. It falls in practice only while the walker runs, for a failed
+unit's release or a flush, and the queue then fills to 3 entries in
+error-free traffic and to 4 with cut units.
+
+``in_ready`` stays low for at most 63 cycles in a row, or 32 in error-free
+traffic. While it is low the queue only drains, and a run ends after at most
+three pops. A flush starts only in a ``div2_last`` cycle with the walker idle
+and no release, and that cycle also pops the queue, so flushes back to back
+drain one entry each and a run spans at most the flush under way when
+``in_ready`` fell and two more (17 cycles each for 8 rows). A release blocks
+the pop and the flush in its cycle and holds the walker for one cycle per
+written row (at most three), and at most three entries of a run can release.
+The worst case is a flush met by a 16-block unit cut after three written rows
+and four units cut at their headers. The bound does not grow with the number
+of flows disabled together. The bench's traffic does not reach this case.
 
 The buffer holds 2 x 256 = 512 rows, and 64 flows of 8 rows (32 blocks) each
 can ask for all of them. Admission of n rows needs ``free0 >= unw + n`` and
-``free1 >= unw + n``, so near full occupancy a unit can be refused while rows
-are free in the other bank, and a full buffer holds at most 508 to 510 of its
-512 rows. Such a refusal is an ordinary drop (``CNT_DROP``, ``EVENTS.DROP``).
+``free1 >= unw + n``, so a unit can be refused while rows are free in the
+other bank, and a full buffer holds at most 508 to 510 of its 512 rows. The
+bank choice does not bound how far the free counts drift apart. A write beside
+a read always takes the other bank, so rows of a flow that is read while
+others are written collect in one bank, and only the bank size stops the
+drift. Since ``min(free0, free1) >= free0 + free1 - 256``, a unit
+within its flow's 8 rows is always admitted while ``free0 + free1 >= 256 + unw
++ n``. Such a refusal is an ordinary drop (``CNT_DROP``, ``EVENTS.DROP``).
 The unit is consumed at the ingress rate, the ingress never stalls for it, and
 no admitted row is lost.
 

@@ -25,7 +25,7 @@ is fixed and covered. Ports, pins and their order, clocks, memories, latency
 and the register map layout are unchanged. The RTL and specification changes
 are in doc/plan.rst and doc/interface.rst: flows 48 to 63 are legal, every
 FLOW and RATE word is mapped, the out-of-range flow error can no longer occur
-on the 6-bit field, and a unit refused near full occupancy is a counted drop.
+on the 6-bit field, and a unit refused for bank space is a counted drop.
 
 **State.** Run h6 (runs/h6_rebuild.rst) built commit 515aa58 from an empty
 build folder to the final database and views. `make signoff
