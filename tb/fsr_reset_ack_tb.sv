@@ -518,9 +518,14 @@ module fsr_reset_ack_tb;
   int step_failed [KINDS][10];
   localparam int SERVED_PLACES = 20;
   localparam int LONG_RESET_EDGES = 40;  // seen in hclk well before its release
-  int served_least [LONG_RESET_EDGES + 1][SERVED_PLACES];   // hclk cycles by reset length and place of e2
-  int served_first_edge [LONG_RESET_EDGES + 1];             // the read at the first hclk edge after e2 answered OKAY
-  int served_trials [LONG_RESET_EDGES + 1];
+  localparam int LONG_SLOT = 9;          // its row in the tables below
+  int served_least [10][SERVED_PLACES];  // hclk cycles by reset length and place of e2
+  int served_first_edge [10];            // the read at the first hclk edge after e2 answered OKAY
+  int served_trials [10];
+
+  function automatic int length_slot(input int length);
+    return length == LONG_RESET_EDGES ? LONG_SLOT : length;
+  endfunction
   int served_caught_most = -1;           // latest first OKAY after a reset that caught an access
 
   // CORE RESET BEHIND A PIPELINED ACCESS
@@ -765,11 +770,11 @@ module fsr_reset_ack_tb;
     check_reset_edges(name, edge0, length);
 
     trials[KIND_SERVED]++;
-    served_trials[length]++;
+    served_trials[length_slot(length)]++;
     if (served) begin
       cycles = int'((taken - release_edge2 + 4999) / 5000);
-      if (cycles < served_least[length][place]) served_least[length][place] = cycles;
-      if (start == 1 && first == 0) served_first_edge[length]++;
+      if (cycles < served_least[length_slot(length)][place]) served_least[length_slot(length)][place] = cycles;
+      if (start == 1 && first == 0) served_first_edge[length_slot(length)]++;
       if ((status & 32'h0000_0005) != 32'd0) begin
         okay_wrong[KIND_SERVED]++;
         fail($sformatf("%s: STATUS 0x%08h, expected no page active and no switch pending", name, status));
@@ -822,16 +827,17 @@ module fsr_reset_ack_tb;
     $display("switch request taken in a core reset, failing trials by reset length: %s", step_text(KIND_CTRL_IN_RESET, LENGTH_LEAST, LENGTH_MOST, 0));
     $display("longest response: %0d wait states for the CTRL write behind CAL_B, %0d for CNT_HDR, %0d for the switch request in reset",
              waits_most[KIND_CTRL_BEHIND], waits_most[KIND_COUNT_BEHIND], waits_most[KIND_CTRL_IN_RESET]);
-    foreach (served_trials[length]) begin
+    for (int slot = LENGTH_LEAST; slot <= LONG_SLOT; slot++) begin
       int earliest = 1000;
       int latest = -1;
-      if (served_trials[length] == 0) continue;
+      int length = slot == LONG_SLOT ? LONG_RESET_EDGES : slot;
+      if (served_trials[slot] == 0) continue;
       for (int place = 0; place < SERVED_PLACES; place++) begin
-        if (served_least[length][place] < earliest) earliest = served_least[length][place];
-        if (served_least[length][place] < 1000 && served_least[length][place] > latest) latest = served_least[length][place];
+        if (served_least[slot][place] < earliest) earliest = served_least[slot][place];
+        if (served_least[slot][place] < 1000 && served_least[slot][place] > latest) latest = served_least[slot][place];
       end
       $display("served again after a reset of %0d edges: first OKAY STATUS address phase %0d to %0d hclk cycles after e2 of the release over %0d places of e2 (%0d trials), read at the first hclk edge after e2 OKAY in %0d of %0d",
-               length, earliest, latest, SERVED_PLACES, served_trials[length], served_first_edge[length], SERVED_PLACES);
+               length, earliest, latest, SERVED_PLACES, served_trials[slot], served_first_edge[slot], SERVED_PLACES);
     end
     $display("served again after a reset that caught a CTRL write or CNT_HDR read: first OKAY STATUS address phase at most %0d hclk cycles after e2 of the release",
              served_caught_most);
@@ -926,11 +932,9 @@ module fsr_reset_ack_tb;
           if (in_reset_fits(length, edges_before, phase)) run_in_reset_trial(length, edges_before, phase);
 
     trial_kind = KIND_SERVED;
-    for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+    for (int slot = LENGTH_LEAST; slot <= LENGTH_MOST + 1; slot++)
       for (int place = 0; place < SERVED_PLACES; place++)
-        for (int start = 1; start <= 2; start++) run_served_trial(length, start, place);
-    for (int place = 0; place < SERVED_PLACES; place++)
-      for (int start = 1; start <= 2; start++) run_served_trial(LONG_RESET_EDGES, start, place);
+        for (int start = 1; start <= 2; start++) run_served_trial(slot > LENGTH_MOST ? LONG_RESET_EDGES : slot, start, place);
 
     reset_core_idle();
     finish_bench();
