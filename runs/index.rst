@@ -39,6 +39,9 @@ h5    728e74a      64 flows, pads, in progress    -6.4 (GRT)   -11.6 (GRT)  0 (G
 h6    515aa58      64 flows, clean rebuild        +9.2         0            +7.5 (FF) 0        0         9,013      `h6 <h6_rebuild.rst>`_
 h7    515aa58      sign-off PASS, --record        +9.2         0            +7.5 (FF) 0        0         9,013      `h6 <h6_rebuild.rst>`_
 r3    71f275d      release 1.2, sign-off PASS     +9.2         0            +7.5 (FF) 0        0         9,013      `r3 <r3_release.rst>`_
+h8    add183b      GDS, final views               +5.0         0            +7.9 (FF) 0        0         9,027      `h8 <h8_reset_agent.rst>`_
+h9    add183b      tree stage trials on h8        n/a          n/a          n/a       n/a      n/a       n/a        `h8 <h8_reset_agent.rst>`_
+h10   fc05910      sign-off FAIL, clk_core skew   +5.0         0            +7.9 (FF) 0        0         9,027      `h8 <h8_reset_agent.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
@@ -50,3 +53,8 @@ h1's tree database (commits 69e9242 and 728e74a hold the two that were
 built); run h5 builds commit 728e74a from that database on. Run h6 is the
 first build of release 1.2 from an empty build folder at one commit, run h7
 its whole sign-off, and run r3 the release run of commit 71f275d.
+Runs h8 to h10 belong to release 1.3 (rows H1 to H3 of doc/design_review.rst):
+h8 builds commit add183b from an empty build folder, h9 tries two undo rules
+of the tree stage's pad passes on h8's tree database (neither kept), and h10
+is the whole sign-off of h8's build on commit fc05910, which fails on
+``clk_core`` skew.

@@ -16,6 +16,53 @@ scheduler purple, unpacker blue), drawn by `make picture` from the final
 database. The routed metal is in doc/layout_routed.png, and copies are in
 runs/h6_layout_*.png.
 
+## Release 1.3: core reset against the AHB handshake (not signed off)
+
+Release 1.3 repairs three faults of release 1.2 where a core reset meets the
+AHB handshake and the divider gates (rows H1 to H3 of doc/design_review.rst).
+The config agent drives its own run flag to hclk and refuses every request
+until hclk has seen the reset with no handshake open, so an access caught by
+a core reset, or taken while the core is in reset, is answered ERROR and never
+executed after it. The reset leaves the acknowledge to the handshake, so the
+result words never load while hclk can still take an acknowledge (assertion
+`result_hold`). `rst` holds the bank and rate RAM enables low, so the divider
+edges that the reset forces take nothing through the write row and rate port
+multicycles (`make forced-edges`). Ports, clocks, memories, latency and the
+register map are unchanged. After a short core reset core registers are
+served again up to 12 hclk cycles after e2 of the release (doc/interface.rst,
+Resets).
+
+**State.** Run h8 (runs/h8_reset_agent.rst) built commit add183b from an
+empty build folder. `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of commit fc05910 with that build folder (run h10) printed
+
+    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+
+The `faults` check fails because the clean run of its `gate_output_cut`
+fault needs the project's clock report to pass, and the report reads
+`clk_core` skew 86.1 ps at SS against the specification's 80 ps. Every other
+group passed. The skew was 78.5 ps after the routed clock pass. The slew pass
+that follows split the gate `u_refill/g_flow[17].u_icg_inc_a`, and its copy
+`slew_split_0`, tapped on the same net with 3 of the 9 sinks, takes them
+43.9 ps before the mean (the earliest `clk_core` pin went from 248.9 to
+241.6 ps). The tree stage had left 66.6 ps on placement wires (run h6: 56.5)
+and the routed tree 95.7 ps (run h6: 89.0). Both rows stand in
+signoff/pending. Release 1.2 stays the signed-off release, and
+runs/signoff.csv is still its record.
+
+| figure | release 1.2 (run h7) | release 1.3 (run h10) |
+|---|---|---|
+| synthesized cells | 49,766 | 49,887 |
+| cell area at sign-off | 9,012.9 um2 | 9,027 um2 |
+| setup WNS, worst of every mode and corner | +9.2 ps (func SS) | +5.0 ps (func SS) |
+| hold WNS, worst of every mode and corner | +7.5 ps (func FF) | +7.9 ps (func FF) |
+| power, logic power | 55.71 mW, 17.95 mW | 55.80 mW, 18.05 mW |
+| clk_core skew at SS, FF | 70.4, 63.2 ps | 86.1 ps (78.5 ps before the slew split), 66.9 ps |
+| clock slew at TT | 53.2 ps | 53.6 ps |
+| worst crossing skew at SS | 55.7 ps | 69.8 ps |
+| ECO hold buffers, after the slew split | 305, 17 | 530, 42 |
+| macro enables from `rst` at a forced edge, SS | none | +192.8 ps worst of 12 |
+
 ## Release 1.2: 64 flows (signed off)
 
 Release 1.2 sets `NUM_FLOWS` to 64, the planned figure, after register gating
@@ -120,16 +167,29 @@ doc/integration.rst.
 
 ## Open
 
-- Known faults of release 1.2 where a core reset meets the AHB handshake and
-  the divider gates, not yet repaired: an access waiting for the config agent,
-  or taken while the core is in reset, can be answered OKAY and executed after
-  the reset (the hclk side's view of the core running lags the reset by 2 to
-  3 hclk cycles, and the agent refuses requests only in the three cycles
-  after its reset falls); a core reset under a raised acknowledge reloads the
-  result words while hclk still samples them; and the rate port's multicycle
-  does not hold at the clk_div4 edge that a reset forces. Each needs an RTL or
-  constraint change and a new layout. The short core resets of `make
-  reset-ack` fail on the first of these.
+- Release 1.3 is not signed off: `clk_core` skew 86.1 ps at SS on run h8's
+  final database, made by the slew split's copy gate `slew_split_0` (see
+  Release 1.3). The slew pass does not judge a split by the register clock
+  spread, and no clock pass runs after it. Its `--release` run, release
+  commit and `make handoff` have not been made.
+- Release 1.2, the signed-off release, keeps the faults that release 1.3
+  repairs (rows H1 to H3): an access caught by a core reset can be answered
+  OKAY and executed after it, a reset under a raised acknowledge reloads the
+  result words while hclk samples them, and the write row and rate port
+  multicycles do not hold at the divider edges that a reset forces. The
+  reset sweep of `make reset-ack` fails on its RTL.
+- The bank choice does not bound how far the two banks' free counts drift
+  apart (doc/plan.rst, bandwidth budget), so a unit within its flow's 8 rows
+  is always admitted only while `free0 + free1 >= 256 + unw + n`. A directed
+  run outside the bench drove the free counts to 247 and 2. No requirement
+  names this fill, and the design was not changed.
+- Mutants on the RTL of release 1.3: 28 of 30 and 19 of 20 (limits 26 and
+  14). Besides `res_va`, two survive that change no output in a zero-delay
+  simulation: the enable of the bank 1 side macro stuck at 1 (an extra read
+  whose output is never captured, and no write, since the write enable is
+  separate), and qctl's counter gate enable `pop_hit[f] | commit_hit[f]`
+  stuck at 1 (the counters then load their own value). No bench run can
+  tell them apart; this is an argument, not a proof.
 - clk_core skew at SS is 70.4 ps on the final database against 80 ps, a
   margin of 9.6 ps that rests on the routed clock pass's two rounds; the
   tree stage alone leaves 89.0 ps once routed (run h6, as run h5).
@@ -138,7 +198,8 @@ doc/integration.rst.
   `u_qctl/order[3327]` (SE), about ten minutes a stop. Since commit
   515aa58 flow/eco_route.sh clears those two nets before the first attempt,
   and every ECO route of run h6 passed on its first attempt. The list is
-  fixed by name; a new pin still costs one stop, and the cause (why these
+  fixed by name; a new pin still costs one stop (run h8: `u_wgear/q_word[347]`
+  D in the ECO hold route), and the cause (why these
   pins lose their access point) is not known.
 - The tree stage's estimate misses long nets of the builder's own tree: in
   run h5 seven leaf buffers 43 to 71 um from the driver of
