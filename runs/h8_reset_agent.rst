@@ -150,3 +150,9 @@ spread; neither was run. Both misses stand in signoff/pending.
 The clock report at FF and TT, run by hand on the same database because
 ``make clock-report`` stops at the failing SS corner, passes: ``clk_core``
 skew 66.9 ps at FF, worst register clock slew 53.6 ps at TT.
+Of the scripts that ``make signoff`` runs after the sign-off, these lines
+were printed before this record was written: CLOCK REPORT FAIL (SS), SCAN
+PASS, FOUR STATE PASS (0 unknown samples), MACRO CLOCKS PASS 14 of 14,
+FORCED EDGES PASS (worst +192.8 ps), GATED SHARE PASS 97.9% (11,474 of
+11,716). The reset sweep, random starts, floorplan and flavour checks were
+still running.

@@ -46,7 +46,10 @@ that follows split the gate `u_refill/g_flow[17].u_icg_inc_a`, and its copy
 `slew_split_0`, tapped on the same net with 3 of the 9 sinks, takes them
 43.9 ps before the mean (the earliest `clk_core` pin went from 248.9 to
 241.6 ps). The tree stage had left 66.6 ps on placement wires (run h6: 56.5)
-and the routed tree 95.7 ps (run h6: 89.0). Both rows stand in
+and the routed tree 95.7 ps (run h6: 89.0). Of the project's
+scripts in the same run, the clock report fails at SS (FF and TT pass by
+hand) and the scan shift, four-state, macro clocks, forced-edge and gated
+share (97.9%) checks pass. Both rows stand in
 signoff/pending. Release 1.2 stays the signed-off release, and
 runs/signoff.csv is still its record.
 
