@@ -75,7 +75,7 @@ route: $(OUT)/route.stamp
 $(OUT)/route.stamp: $(OUT)/cts.stamp FORCE
 	$(call stage,$(OPENROAD) flow/route.tcl,$< flow/route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/route.odb)
 
-eco: $(OUT)/eco_slew_hold.stamp
+eco: $(OUT)/eco_skew.stamp
 $(OUT)/eco_clock.stamp: $(OUT)/route.stamp FORCE
 	$(call stage,flow/eco.sh clock,$< flow/eco.sh flow/eco_spef.tcl flow/eco_common.tcl flow/timing_report.tcl flow/eco_clock.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc,$(OUT)/eco_clock.odb)
 
@@ -94,8 +94,11 @@ $(OUT)/eco_slew.stamp: $(OUT)/eco_trim.stamp FORCE
 $(OUT)/eco_slew_hold.stamp: $(OUT)/eco_slew.stamp FORCE
 	$(call stage,flow/eco_slew_hold.sh,$< flow/eco_slew_hold.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_slew_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_slew_hold.odb)
 
+$(OUT)/eco_skew.stamp: $(OUT)/eco_slew_hold.stamp FORCE
+	$(call stage,flow/eco_skew.sh,$< flow/eco_skew.sh flow/eco_spef.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/eco_skew_hold.tcl flow/eco_route.sh flow/eco_route.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/eco_skew.odb)
+
 final: $(OUT)/views_FF.stamp
-$(OUT)/final.stamp: $(OUT)/eco_slew_hold.stamp FORCE
+$(OUT)/final.stamp: $(OUT)/eco_skew.stamp FORCE
 	$(call stage,$(OPENROAD) flow/final.tcl,$< flow/final.tcl flow/platform.tcl constraints/func.sdc,$(OUT)/final.gds)
 
 # Each corner also gets the slack of both modes, as sign-off times them, for the ECO's record.

@@ -2,7 +2,7 @@ source flow/platform.tcl
 set_thread_count 8
 
 set build_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "build/pd"}]
-read_db $build_dir/eco_slew_hold.odb
+read_db $build_dir/eco_skew.odb
 read_libraries SS
 file mkdir $build_dir/reports $build_dir/logs
 
