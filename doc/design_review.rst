@@ -196,7 +196,11 @@ source holds over the window, in the unit that owns it.
        trim, a slew pass (flow/eco_slew.tcl) splits each register clock net
        over 54 ps at TT: a copy of its gate or leaf buffer, on the same
        inputs, drives the far cluster of its sinks. A hold pass at FF
-       (flow/eco_slew_hold.tcl) follows it.
+       (flow/eco_slew_hold.tcl) follows it. Since release 1.3 the clock tap
+       pass runs again on that result, in two rounds, with a hold pass at FF
+       after it (flow/eco_skew.sh), because the split judges a copy by slew
+       alone: on run h8 the copy ``slew_split_0`` clocked its 3 registers
+       43.9 ps before the ``clk_core`` mean.
      - Clock report at SS and FF on the tree and final databases, with gated
        sinks counted in the skew, crossing skew per direction and the slew on
        every gated net. It fails when it finds fewer sinks than registers and
