@@ -211,7 +211,10 @@ source holds over the window, in the unit that owns it.
        ``clk_core`` skew at SS failed it on run h1's final database (90.6 ps,
        before the pad passes); on run h6's final database it passed at SS
        (70.4 ps), FF (63.2 ps) and TT (53.2 ps of register clock slew), in
-       sign-off run h7.
+       sign-off run h7. On run h8's it failed at SS (86.1 ps, made by the
+       slew split's copy gate); on run h11's, with the clock pass after the
+       split, it passed at SS (72.8 ps), FF (55.9 ps) and TT (53.6 ps), in
+       sign-off run h12.
    * - G2
      - The 1.0 rule hangs each macro on the net of its nearest register, now
        mostly behind a gate. A calendar RAM behind an ``acc`` gate reads a

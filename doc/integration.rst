@@ -166,9 +166,9 @@ u_sched    2     17           result sets of rate pages A and B
 Measured clocks
 ~~~~~~~~~~~~~~~
 
-Arrivals at the register clock pins of the final database of run h6
-(release 1.2), with extracted wires and without OCV derates
-(scripts/clock_report.tcl, one corner a session, in sign-off run h7), in ps.
+Arrivals at the register clock pins of the final database of run h11
+(release 1.3), with extracted wires and without OCV derates
+(scripts/clock_report.tcl, one corner a session, in sign-off run h12), in ps.
 The specification's limits are 350 ps of insertion on ``clk_core``, 420 ps on
 the divided clocks, 80 ps of skew and 60 ps of clock slew at TT. Gated sinks
 are counted in their clock's skew.
@@ -176,18 +176,18 @@ are counted in their clock's skew.
 ========== ===== ===== ===================== ===================== ======= =======
 clock      sinks gated SS min / mean / max   FF min / mean / max   SS skew FF skew
 ========== ===== ===== ===================== ===================== ======= =======
-clk_core   12689 11373 237.9 / 274.5 / 308.2 137.8 / 165.0 / 201.0 70.4    63.2
-clk_div2   10    0     255.8 / 273.9 / 288.7 148.4 / 165.8 / 179.5 32.8    31.0
-clk_div4   72    34    249.5 / 257.3 / 268.8 142.3 / 148.6 / 157.6 19.2    15.4
-hclk       124   63    92.2 / 98.1 / 109.7   52.4 / 57.0 / 64.0    17.6    11.6
+clk_core   12691 11373 248.5 / 285.5 / 321.3 147.9 / 171.4 / 203.9 72.8    55.9
+clk_div2   10    0     268.0 / 289.5 / 303.6 158.9 / 179.7 / 193.3 35.6    34.4
+clk_div4   72    34    256.7 / 264.9 / 285.0 145.0 / 152.1 / 166.7 28.3    21.8
+hclk       123   63    96.2 / 102.4 / 110.8  54.3 / 59.9 / 64.0    14.6    9.7
 ========== ===== ===== ===================== ===================== ======= =======
 
 The ``clk_div2`` sinks are the ten bank macros. The worst register clock slew
-at TT is 53.2 ps (``u_refill/inc_b[6]``), from the same script's TT session
-and from sign-off's ``clocks`` check. The layout has 1,237 register gates:
-the RTL's 870, the copies that the tree stage's gate split made, and one copy
-that the slew pass of the ECO made, each on its original's clock, enable and
-test enable nets.
+at TT is 53.6 ps (``u_refill/inc_b[410]``), from the same script's TT session
+and from sign-off's ``clocks`` check. The layout has 1,238 register gates:
+the RTL's 870, the 367 copies that the tree stage's gate split made, and one
+copy that the slew pass of the ECO made, each on its original's clock, enable
+and test enable nets.
 
 Skew at the crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,14 +200,14 @@ the specification's 80 ps.
 =================== ====== ===== ====== ======= ===== ======================================================================
 direction           corner pairs launch capture worst worst pair
 =================== ====== ===== ====== ======= ===== ======================================================================
-clk_core > clk_div2 SS     802   273.5  273.6   -41.3 ``u_buffer/write_word[165]`` > ``u_buffer/u_bank1_data2/u_ram``
-clk_div2 > clk_core SS     580   273.5  277.3   +24.4 ``u_buffer/u_bank1_data2/u_ram`` > ``u_buffer/rd_row_data[158]``
-clk_core > clk_div4 SS     292   263.6  259.1   -28.1 ``u_clkgen/u_reset_sync/q`` > ``u_sched/copy_act``
-clk_div4 > clk_core SS     3794  258.9  283.9   +55.7 ``u_sched/res_inc_a[9]`` > ``u_refill/inc_a[201]``
-clk_core > clk_div2 FF     802   166.2  165.5   -31.8 ``u_buffer/write_word[165]`` > ``u_buffer/u_bank1_data2/u_ram``
-clk_div2 > clk_core FF     580   165.4  165.4   +20.5 ``u_buffer/u_bank1_data2/u_ram`` > ``u_buffer/rd_row_data[158]``
-clk_core > clk_div4 FF     292   159.0  149.6   -27.4 ``u_clkgen/u_reset_sync/q`` > ``u_sched/copy_act``
-clk_div4 > clk_core FF     3794  150.2  171.1   +41.6 ``u_sched/res_vb`` > ``u_qctl/en_b[61]``
+clk_core > clk_div2 SS     812   285.2  288.8   -45.5 ``u_buffer/write_word[167]`` > ``u_buffer/u_bank1_data2/u_ram``
+clk_div2 > clk_core SS     580   288.7  295.6   +32.9 ``u_buffer/u_bank1_data2/u_ram`` > ``u_buffer/rd_row_data[128]``
+clk_core > clk_div4 SS     294   289.3  267.2   -56.2 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_b[8]``
+clk_div4 > clk_core SS     3794  261.6  291.2   +64.1 ``u_sched/res_inc_a[14]`` > ``u_refill/inc_a[430]``
+clk_core > clk_div2 FF     812   174.9  179.0   +34.1 ``u_refill/rd_req`` > ``u_buffer/u_bank1_data0/u_ram``
+clk_div2 > clk_core FF     580   178.9  176.0   -31.2 ``u_buffer/u_bank0_side/u_ram`` > ``u_buffer/rd_row_data[256]``
+clk_core > clk_div4 FF     294   174.3  153.5   -45.9 ``u_clkgen/u_reset_sync/q`` > ``u_sched/res_inc_a[9]``
+clk_div4 > clk_core FF     3794  149.1  174.4   +54.1 ``u_sched/res_inc_a[3]`` > ``u_refill/inc_a[675]``
 =================== ====== ===== ====== ======= ===== ======================================================================
 
 The worst crossings are between the scheduler's result registers on
@@ -235,9 +235,12 @@ reset synchronizers.
   at h2. AMBA requires ``ahb_hreadyout`` high during reset, and the block
   synchronizes ``hresetn``, so a transfer in those cycles sees a ready slave
   that is still in reset. It completes with OKAY and has no effect.
-- Core-side registers answer ERROR until the hclk side sees the core domain
-  running, 2 to 3 ``hclk`` cycles after it leaves reset. An access answered
-  ERROR is never executed later. ID, IRQ_ENABLE and IRQ_STATUS are served
+- Core-side registers answer ERROR while the core domain is in reset and
+  until the hclk side sees the config agent running again: in the reset
+  sweep the first access served has its address phase 3 ``hclk`` cycles
+  after e2 of the release after a long idle reset, and at most 12 after a
+  reset that caught an access (doc/interface.rst, Resets). An access
+  answered ERROR is never executed later. ID, IRQ_ENABLE and IRQ_STATUS are served
   throughout a core reset.
 - After a core reset no page is active and every burst carries idles. Software
   writes one page of calendar and rate words, requests a switch to it and
@@ -381,7 +384,7 @@ Every figure resting on them is an estimate.
 Power and IR drop
 -----------------
 
-Power and drop of run h7 (release 1.2, 64 flows) come from sign-off's ``power``
+Power and drop of run h12 (release 1.3, 64 flows) come from sign-off's ``power``
 and ``ir`` checks on the final netlist with its extracted wires, with the
 activity of the bench's sustained workload at 1.0 GHz and TT. Both are
 estimates, because the macros' power comes only from their Liberty and the
@@ -390,14 +393,14 @@ estimates in the limits.
 ==================== ==========
 item                 value
 ==================== ==========
-total power          55.7 mW
+total power          55.8 mW
 macros               37.8 mW
-clock network        6.9 mW
+clock network        7.2 mW
 sequential           4.0 mW
-combinational        7.0 mW
+combinational        6.8 mW
 leakage              1.8 mW
-logic power          18.0 mW
-static IR drop       9.6 mV (1.37% of 0.7 V)
+logic power          18.1 mW
+static IR drop       9.6 mV (1.38% of 0.7 V)
 ==================== ==========
 
 The block is held to a static IR drop of 3% of the supply (21 mV at 0.7 V)

@@ -156,3 +156,6 @@ PASS, FOUR STATE PASS (0 unknown samples), MACRO CLOCKS PASS 14 of 14,
 FORCED EDGES PASS (worst +192.8 ps), GATED SHARE PASS 97.9% (11,474 of
 11,716). The reset sweep, random starts, floorplan and flavour checks were
 still running.
+
+Run h11 (runs/h11_eco_skew.rst) adds a clock pass after the slew split, and
+its sign-off (run h12) passes.

@@ -10,13 +10,13 @@ with two divided clocks made by clock gates and a 200 MHz AHB-Lite port.
 
 <img src="doc/layout_final.png" width="160" alt="final layout by unit">
 
-Final layout of run h6 (release 1.2, 64 flows) by unit (macros grey, qctl
+Final layout of run h11 (release 1.3, 64 flows) by unit (macros grey, qctl
 green, refill red, write gearbox cyan, buffer orange, AHB unit brown,
 scheduler purple, unpacker blue), drawn by `make picture` from the final
 database. The routed metal is in doc/layout_routed.png, and copies are in
-runs/h6_layout_*.png.
+runs/h11_layout_*.png.
 
-## Release 1.3: core reset against the AHB handshake (not signed off)
+## Release 1.3: core reset against the AHB handshake (signed off)
 
 Release 1.3 repairs three faults of release 1.2 where a core reset meets the
 AHB handshake and the divider gates (rows H1 to H3 of doc/design_review.rst).
@@ -32,39 +32,40 @@ register map are unchanged. After a short core reset core registers are
 served again up to 12 hclk cycles after e2 of the release (doc/interface.rst,
 Resets).
 
-**State.** Run h8 (runs/h8_reset_agent.rst) built commit add183b from an
-empty build folder. `make signoff SIGNOFF_ARGS=--record` on a clean checkout
-of commit fc05910 with that build folder (run h10) printed
+**State.** Run h8 (runs/h8_reset_agent.rst) built the RTL of commit add183b
+from an empty build folder; its sign-off (run h10) failed on `clk_core` skew,
+86.1 ps at SS against the specification's 80 ps. The slew pass after the
+routed clock pass had given 3 sinks of `u_refill/g_flow[17].u_icg_inc_a` to a
+copy of the gate, `slew_split_0`, on the same net, and the copy clocked them
+43.9 ps before the mean; the slew pass judges a split by slew alone. Commit
+a4d0fd5 adds the stage `eco_skew` (flow/eco_skew.sh): the routed clock pass
+again on the split's database, in two rounds, then a hold pass at FF. Run h11
+(runs/h11_eco_skew.rst) is `make final` at that commit on run h8's build, and
+read 72.8 ps at SS. `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of commit d4fcc77 with that build (run h12) printed
 
-    SIGNOFF FAIL fsr (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS fsr: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The `faults` check fails because the clean run of its `gate_output_cut`
-fault needs the project's clock report to pass, and the report reads
-`clk_core` skew 86.1 ps at SS against the specification's 80 ps. Every other
-group passed. The skew was 78.5 ps after the routed clock pass. The slew pass
-that follows split the gate `u_refill/g_flow[17].u_icg_inc_a`, and its copy
-`slew_split_0`, tapped on the same net with 3 of the 9 sinks, takes them
-43.9 ps before the mean (the earliest `clk_core` pin went from 248.9 to
-241.6 ps). The tree stage had left 66.6 ps on placement wires (run h6: 56.5)
-and the routed tree 95.7 ps (run h6: 89.0). Of the project's
-scripts in the same run, the clock report fails at SS (FF and TT pass by
-hand) and the scan shift, four-state, macro clocks, forced-edge and gated
-share (97.9%) checks pass. Both rows stand in
-signoff/pending. Release 1.2 stays the signed-off release, and
-runs/signoff.csv is still its record.
+and every project script in the same run passed (clock report at SS, FF and
+TT, scan shift, four-state, macro clocks, forced edges, gated share, reset
+sweep, random starts, floorplan and scan check, SLVT share).
+The commit that adds run h12's runs/signoff.csv is the release commit.
+Figures below are run h12's unless named.
 
-| figure | release 1.2 (run h7) | release 1.3 (run h10) |
+| figure | release 1.2 (run h7) | release 1.3 (run h12) |
 |---|---|---|
 | synthesized cells | 49,766 | 49,887 |
-| cell area at sign-off | 9,012.9 um2 | 9,027 um2 |
-| setup WNS, worst of every mode and corner | +9.2 ps (func SS) | +5.0 ps (func SS) |
-| hold WNS, worst of every mode and corner | +7.5 ps (func FF) | +7.9 ps (func FF) |
+| cell area at sign-off | 9,012.9 um2 | 9,029.2 um2 |
+| setup WNS, worst of every mode and corner | +9.2 ps (func SS) | +4.8 ps (func SS) |
+| hold WNS, worst of every mode and corner | +7.5 ps (func FF) | +8.1 ps (func FF, clk_div2) |
 | power, logic power | 55.71 mW, 17.95 mW | 55.80 mW, 18.05 mW |
-| clk_core skew at SS, FF | 70.4, 63.2 ps | 86.1 ps (78.5 ps before the slew split), 66.9 ps |
+| clk_core insertion at SS, min / mean / max | 237.9 / 274.5 / 308.2 ps | 248.5 / 285.5 / 321.3 ps |
+| clk_core skew at SS, FF | 70.4, 63.2 ps | 72.8, 55.9 ps |
 | clock slew at TT | 53.2 ps | 53.6 ps |
-| worst crossing skew at SS | 55.7 ps | 69.8 ps |
-| ECO hold buffers, after the slew split | 305, 17 | 530, 42 |
-| macro enables from `rst` at a forced edge, SS | none | +192.8 ps worst of 12 |
+| worst crossing skew at SS, FF | 55.7, 41.6 ps | 64.1, 54.1 ps |
+| ECO hold buffers, after the slew split, after the last clock pass | 305, 17, none | 530, 42, 30 |
+| macro enables from `rst` at a forced edge, SS | none | +190.8 ps worst of 12 |
+| static IR drop | 1.37% | 1.38% |
 
 ## Release 1.2: 64 flows (signed off)
 
@@ -170,12 +171,7 @@ doc/integration.rst.
 
 ## Open
 
-- Release 1.3 is not signed off: `clk_core` skew 86.1 ps at SS on run h8's
-  final database, made by the slew split's copy gate `slew_split_0` (see
-  Release 1.3). The slew pass does not judge a split by the register clock
-  spread, and no clock pass runs after it. Its `--release` run, release
-  commit and `make handoff` have not been made.
-- Release 1.2, the signed-off release, keeps the faults that release 1.3
+- Release 1.2 keeps the faults that release 1.3
   repairs (rows H1 to H3): an access caught by a core reset can be answered
   OKAY and executed after it, a reset under a raised acknowledge reloads the
   result words while hclk samples them, and the write row and rate port
@@ -193,17 +189,22 @@ doc/integration.rst.
   separate), and qctl's counter gate enable `pop_hit[f] | commit_hit[f]`
   stuck at 1 (the counters then load their own value). No bench run can
   tell them apart; this is an argument, not a proof.
-- clk_core skew at SS is 70.4 ps on the final database against 80 ps, a
-  margin of 9.6 ps that rests on the routed clock pass's two rounds; the
-  tree stage alone leaves 89.0 ps once routed (run h6, as run h5).
+- clk_core skew at SS is 72.8 ps on release 1.3's final database (run h11)
+  against 80 ps, a margin of 7.2 ps that rests on the routed clock pass's
+  rounds, two after routing and two after the slew split. The tree stage
+  alone leaves 95.7 ps once routed (run h8; 89.0 ps in run h6). The slew pass
+  still judges a split by slew alone; the clock pass after it corrects the
+  spread, and the two leaf and gate groups left at the ends (248.5 and
+  321.3 ps) have no tap within 45 um that brings them closer.
 - Each ECO detailed route of runs h1 and h5 stopped on pins without access
   (DRT-1231) on nets that no pass had touched, `u_refill/acc[374]` (D) and
   `u_qctl/order[3327]` (SE), about ten minutes a stop. Since commit
   515aa58 flow/eco_route.sh clears those two nets before the first attempt,
   and every ECO route of run h6 passed on its first attempt. The list is
   fixed by name; a new pin still costs one stop (run h8: `u_wgear/q_word[347]`
-  D in the ECO hold route), and the cause (why these
-  pins lose their access point) is not known.
+  D in the ECO hold route; the three routes of run h11's `eco_skew` stage
+  passed first time), and the cause (why these pins lose their access
+  point) is not known.
 - The tree stage's estimate misses long nets of the builder's own tree: in
   run h5 seven leaf buffers 43 to 71 um from the driver of
   `clknet_4_3_0_clk_core_regs` took their edge 50 to 55 ps after it once
@@ -227,7 +228,11 @@ doc/integration.rst.
   pass; the hold pass differs by two endpoints and one buffer, because h6
   cleared both known DRT-1231 nets before the setup pass's route. Routing and
   the ECO stages were never built twice from one commit side by side: two
-  detailed routes at once need about 46 GB of the machine's 47.
+  detailed routes at once need about 46 GB of the machine's 47. One ECO
+  round was run twice from one database, one after the other: the first
+  clock round of `eco_skew` as a trial in a scratch folder and in run h11
+  made the same 6 moves and read the same spread once routed (244.4 /
+  285.5 / 323.0 ps at SS); the databases were not compared.
 - The 64-flow sustained run (`workload_all`) reports the rows held in the
   whole buffer, not in each bank, because the bench sees no bank. It stands
   in signoff/fsr.toml as an extra bench, since the design's bench already has
@@ -297,7 +302,7 @@ database, and the floorplan and scan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into build/pd |
 | `make place-paths` | the watched setup paths of release 1.2 on the placed database at SS |
-| `make final` | register gate split at TT, clock tree, routing, the routed-database ECO (clock taps and setup at SS, hold at FF, a setup trim at SS, a clock slew split at TT with hold at FF after it), final database, GDS, SPEF and Liberty views |
+| `make final` | register gate split at TT, clock tree, routing, the routed-database ECO (clock taps and setup at SS, hold at FF, a setup trim at SS, a clock slew split at TT with hold at FF after it, the clock taps again in two rounds with hold at FF after them), final database, GDS, SPEF and Liberty views |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make clock-report` | routed insertion delay, skew and gated-net slew at SS and FF, and every register clock pin's slew against 60 ps at TT |
