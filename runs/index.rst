@@ -44,6 +44,7 @@ h9    add183b      tree stage trials on h8        n/a          n/a          n/a 
 h10   fc05910      sign-off FAIL, clk_core skew   +5.0         0            +7.9 (FF) 0        0         9,027      `h8 <h8_reset_agent.rst>`_
 h11   a4d0fd5      clock pass after the split     +4.8         0            +8.1 (FF) 0        0         9,029      `h11 <h11_eco_skew.rst>`_
 h12   d4fcc77      sign-off PASS, --record        +4.8         0            +8.1 (FF) 0        0         9,029      `h11 <h11_eco_skew.rst>`_
+r4    541b4ad      release 1.3, sign-off PASS     +4.8         0            +8.1 (FF) 0        0         9,029      `r4 <r4_release.rst>`_
 ===== ============ ============================== ============ ============ ========= ======== ========= ========== ===================
 
 Runs c3, g1 to g4 and r2 belong to release 1.1, which opens the RTL after the freeze for
@@ -60,4 +61,5 @@ h8 builds commit add183b from an empty build folder, h9 tries two undo rules
 of the tree stage's pad passes on h8's tree database (neither kept), and h10
 is the whole sign-off of h8's build on commit fc05910, which fails on
 ``clk_core`` skew. Run h11 adds the stage ``eco_skew`` (commit a4d0fd5) to
-h8's build, and h12 is its whole sign-off on commit d4fcc77, which passes.
+h8's build, h12 is its whole sign-off on commit d4fcc77, which passes, and
+r4 the release run of commit 541b4ad.

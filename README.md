@@ -49,8 +49,9 @@ of commit d4fcc77 with that build (run h12) printed
 and every project script in the same run passed (clock report at SS, FF and
 TT, scan shift, four-state, macro clocks, forced edges, gated share, reset
 sweep, random starts, floorplan and scan check, SLVT share).
-The commit that adds run h12's runs/signoff.csv is the release commit.
-Figures below are run h12's unless named.
+Commit 541b4ad, which adds run h12's runs/signoff.csv, is the release
+commit; its `--release` run (SIGNOFF PASS fsr: 31 passed) and `make handoff`
+are run r4 (runs/r4_release.rst). Figures below are run h12's unless named.
 
 | figure | release 1.2 (run h7) | release 1.3 (run h12) |
 |---|---|---|
@@ -134,6 +135,7 @@ the final database.
 | 1.0 | aeeab3e | 48 | SIGNOFF PASS, whole run (f4) and `--release` (r1) | runs/f4_closure.rst, runs/r1_release.rst |
 | 1.1 | 5cb10af | 48, register clock gating | SIGNOFF PASS, whole run (g4) and `--release` (r2) | runs/g4_slew_split.rst, runs/r2_release.rst |
 | 1.2 | 71f275d | 64 | SIGNOFF PASS, whole run (h7) and `--release` (r3) | runs/h6_rebuild.rst, runs/r3_release.rst |
+| 1.3 | 541b4ad | 64, core reset against the AHB handshake | SIGNOFF PASS, whole run (h12) and `--release` (r4) | runs/h8_reset_agent.rst, runs/h11_eco_skew.rst, runs/r4_release.rst |
 
 A release is rebuilt from its own commit in a clean clone: `git checkout
 COMMIT`, then `make final` for its database and views, or `make signoff` for
