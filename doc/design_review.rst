@@ -336,4 +336,6 @@ source holds over the window, in the unit that owns it.
      - ``make forced-edges`` reports the 12 enables from the reset
        synchronizer in one clk_core period at SS on the final wires, and the
        write row and rate port slack in that period. It fails on release
-       1.2's database, where no enable depends on ``rst``.
+       1.2's database, where no enable depends on ``rst``, and passes on
+       release 1.3's (run h11: worst +190.8 ps, in sign-off runs h12 and
+       r4).
