@@ -198,6 +198,11 @@ doc/integration.rst.
   still judges a split by slew alone; the clock pass after it corrects the
   spread, and the two leaf and gate groups left at the ends (248.5 and
   321.3 ps) have no tap within 45 um that brings them closer.
+- The routed clock pass (flow/eco_clock.tcl) names its pads `clkpad_eco_N`
+  from 1 in every round, so a round that pads after an earlier round that
+  padded would meet a name already taken and stop its stage with an error.
+  It now runs four times (two rounds in `eco_clock`, two in `eco_skew`); no
+  round of runs h8 or h11 made a pad, and the script was not changed.
 - Each ECO detailed route of runs h1 and h5 stopped on pins without access
   (DRT-1231) on nets that no pass had touched, `u_refill/acc[374]` (D) and
   `u_qctl/order[3327]` (SE), about ten minutes a stop. Since commit
