@@ -169,8 +169,15 @@ source holds over the window, in the unit that owns it.
      - Software reads a core register in the first hclk cycles after a core
        reset ends, before the hclk side sees the core running.
      - moderate
-     - The access is answered ERROR and not executed later. Core registers
-       are served 2 to 3 hclk cycles after the core domain runs.
+     - The access is answered ERROR and not executed later. Every access
+       whose address phase comes more than 66 ns after e2 of the release is
+       served (doc/interface.rst, Resets). The longest chain is a reset
+       released before hclk has seen the release before it: the agent's run
+       flag stays high until ``reset_seen`` clears and falls 14 ns after e2,
+       hclk issues one more request at 21 ns, the agent refuses it, its
+       handshake closes at 51 ns, ``reset_seen`` raises the flag at 59 ns
+       and hclk sees it at the edge at 66 ns, where one synchronizer
+       resolves the refusal's acknowledge an edge late.
      - ``test=core_reset`` (first access after a core reset in mid-traffic,
        ERROR only until the core is seen running)
    * - G1

@@ -236,10 +236,11 @@ reset synchronizers.
   synchronizes ``hresetn``, so a transfer in those cycles sees a ready slave
   that is still in reset. It completes with OKAY and has no effect.
 - Core-side registers answer ERROR while the core domain is in reset and
-  until the hclk side sees the config agent running again: in the reset
-  sweep the first access served has its address phase 3 ``hclk`` cycles
-  after e2 of the release after a long idle reset, and at most 12 after a
-  reset that caught an access (doc/interface.rst, Resets). An access
+  until the hclk side sees the config agent running again. An access whose
+  address phase comes more than 66 ns (13.2 ``hclk`` cycles) after e2 of
+  the release, or after h2 where ``hresetn`` is released later, is served;
+  after a reset of at least 30 ``clk_core`` edges that no core register
+  access overlaps, more than 10 ns (doc/interface.rst, Resets). An access
   answered ERROR is never executed later. ID, IRQ_ENABLE and IRQ_STATUS are served
   throughout a core reset.
 - After a core reset no page is active and every burst carries idles. Software

@@ -125,7 +125,7 @@ At 64 flows the flows together can ask for every row of both banks. Because
 each bank must hold the new rows on its own, a unit can be refused while
 rows are still free in the other bank, and a full buffer holds at most 508 to
 510 of its 512 rows. The two banks' free counts can drift apart by up to a
-whole bank, so a unit within its flow's 8 rows is always admitted only while
+whole bank, so a unit within its flow's 8 rows is sure to be admitted while
 at least 256 + u + N/4 rows are free, where u counts the rows reserved and
 not yet written. Such a unit is dropped and counted like
 any other refusal. The ingress is never stalled by a full buffer, and a unit
@@ -424,10 +424,14 @@ A core register access is served once the hclk domain sees the config agent
 running, and is answered ERROR before that, so an access whose address phase
 is taken while the core domain is in reset is answered ERROR and never
 executed. The agent runs again only after the hclk domain has seen the reset
-and every access caught by it has been answered. In the reset sweep of ``make
-reset-ack`` the first access served has its address phase 3 hclk cycles after
-e2 of the release after a 40-edge reset with the bus idle, 4 to 7 after a
-reset of 3 to 8 edges, and at most 12 after a reset that caught an access.
+and every access caught by it has been answered. At the specified clocks a
+core register access whose address phase comes more than 66 ns (13.2 hclk
+cycles) after e2 of the release, or after h2 where ``hresetn`` is released
+later, is served, for every reset, a reset soon after another included. After
+a reset of at least 30 clk_core edges that no core register access overlaps
+(none waiting for its response at e0, none taken until the release) the
+figure is 10 ns (2 hclk cycles). Both allow a synchronizer to resolve a change
+at a coinciding edge either way.
 An access still waiting for the agent when the core domain enters reset
 is answered ERROR. A write answered this way may have taken effect before the
 reset, but an access answered ERROR is never executed after its response. An

@@ -28,9 +28,9 @@ result words never load while hclk can still take an acknowledge (assertion
 `result_hold`). `rst` holds the bank and rate RAM enables low, so the divider
 edges that the reset forces take nothing through the write row and rate port
 multicycles (`make forced-edges`). Ports, clocks, memories, latency and the
-register map are unchanged. After a short core reset core registers are
-served again up to 12 hclk cycles after e2 of the release (doc/interface.rst,
-Resets).
+register map are unchanged. After a core reset, core registers are served
+again for every access whose address phase comes more than 66 ns (13.2 hclk
+cycles) after e2 of the release (doc/interface.rst, Resets).
 
 **State.** Run h8 (runs/h8_reset_agent.rst) built the RTL of commit add183b
 from an empty build folder; its sign-off (run h10) failed on `clk_core` skew,
@@ -181,7 +181,7 @@ doc/integration.rst.
   reset sweep of `make reset-ack` fails on its RTL.
 - The bank choice does not bound how far the two banks' free counts drift
   apart (doc/plan.rst, bandwidth budget), so a unit within its flow's 8 rows
-  is always admitted only while `free0 + free1 >= 256 + unw + n`. A directed
+  is sure to be admitted while `free0 + free1 >= 256 + unw + n`. A directed
   run outside the bench drove the free counts to 247 and 2. No requirement
   names this fill, and the design was not changed.
 - Mutants on the RTL of release 1.3: 28 of 30 and 19 of 20 (limits 26 and
