@@ -179,6 +179,11 @@ doc/integration.rst.
   result words while hclk samples them, and the write row and rate port
   multicycles do not hold at the divider edges that a reset forces. The
   reset sweep of `make reset-ack` fails on its RTL.
+- The served-again bound after a core reset (66 ns after e2, doc/interface.rst,
+  Resets) comes from a search of the run-flag handshake outside the
+  repository. No committed test drives its longest case, a second reset
+  released before hclk has seen the first release: `make reset-ack` starts
+  every short reset from a long idle one.
 - The bank choice does not bound how far the two banks' free counts drift
   apart (doc/plan.rst, bandwidth budget), so a unit within its flow's 8 rows
   is sure to be admitted while `free0 + free1 >= 256 + unw + n`. A directed
