@@ -186,3 +186,11 @@ needs = ["build/pd/final.v"]
 patch = "tests/cases/agent_result_reset.patch"
 command = "python3 scripts/reset_ack.py"
 says = "RESET ACK FAIL"
+
+# A core reset released before the hclk domain has seen the release before it must still let
+# core registers be served again. The patch clears the agent's run flag only while the reset
+# and the refusal are both high, so the flag stays high with the refusal set after such a reset.
+[[fault]]
+patch = "tests/cases/run_flag_clear_and.patch"
+command = "python3 scripts/reset_ack.py"
+says = "later than 66.000 ns"

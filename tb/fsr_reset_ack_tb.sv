@@ -129,7 +129,8 @@ module fsr_reset_ack_tb;
   localparam int KIND_COUNT_BEHIND = 3;
   localparam int KIND_CTRL_IN_RESET = 4;
   localparam int KIND_SERVED = 5;
-  localparam int KINDS = 6;
+  localparam int KIND_AGAIN = 6;
+  localparam int KINDS = 7;
 
   // BUS MASTER
   int errors = 0;
@@ -782,6 +783,104 @@ module fsr_reset_ack_tb;
     end
   endtask
 
+  // RESET SOON AFTER ANOTHER
+  // A long reset with the bus idle is released, and a second reset of length edges is sampled
+  // low gap clk_core edges after e2 of that release, so for small gaps it is released before
+  // the hclk domain has seen the first release. Places 0 to 19 put e2 of the first release
+  // at 250 ps steps over one hclk period. STATUS is then read back to back from the
+  // start-th hclk edge after e2 of the second release. The interface specification allows
+  // ERROR only for an address phase at most AGAIN_BOUND_PS after that e2. A read answered
+  // ERROR after wait states other than one was refused by the agent, which is running
+  // with the refusal still set: the port-visible mark of the run flag kept high through
+  // the second reset.
+  localparam int AGAIN_GAP_LEAST = -1;
+  localparam int AGAIN_GAP_MOST = 9;
+  localparam int AGAIN_SPAN_MOST = 12;     // gap + length at most: e2 of the second release at most 14 ns after the first
+  localparam int AGAIN_STARTS = 5;
+  localparam int AGAIN_PLACES = 20;
+  localparam int AGAIN_BOUND_PS = 66000;
+  int again_error_latest = -1;             // latest ERROR address phase after e2, ps
+  int again_okay_latest = -1;              // latest first OKAY address phase after e2, ps
+  int again_agent_refused = 0;             // trials with a read after e2 refused by the agent
+  int again_agent_latest = -1;             // latest such read's address phase after e2, ps
+
+  function automatic bit again_fits(input int gap, input int length);
+    return gap >= AGAIN_GAP_LEAST && gap <= AGAIN_GAP_MOST && gap + length <= AGAIN_SPAN_MOST;
+  endfunction
+
+  task automatic run_again_trial(input int gap, input int length, input int place, input int start);
+    int phase_ps = 40 + 250 * (place % 4);
+    int edge_index;
+    int count;
+    int after_ps;
+    bit refused;
+    longint first_edge0;
+    longint second_edge0;
+    longint release_edge2;
+    longint planned_ps;
+    int errors_before;
+    string name;
+
+    name = $sformatf("STATUS after a reset of %0d edges sampled %0d edges after e2 of a long reset's release, place %0d, reads from hclk edge %0d",
+                     length, gap, place, start);
+    errors_before = errors;
+
+    reset_core_idle();
+    set_hclk_phase(phase_ps);
+    first_edge0 = now_ps() - phase_ps + 1000 * (3 + place / 4);
+    second_edge0 = first_edge0 + 1000 * (LONG_RESET_EDGES + 2 + gap);
+    release_edge2 = second_edge0 + 1000 * (length + 2);
+    edge_index = int'((release_edge2 - now_ps()) / 5000) + start;
+    planned_ps = now_ps() + 5000 * edge_index;
+    for (int slot = 0; slot < QUEUE_SIZE; slot++) begin
+      queue_write[slot] = 1'b0;
+      queue_addr[slot] = ADDR_STATUS;
+      queue_wdata[slot] = 32'd0;
+    end
+    count = QUEUE_SIZE;
+    fork
+      begin
+        pulse_core_reset(first_edge0, LONG_RESET_EDGES);
+        pulse_core_reset(second_edge0, length);
+      end
+      begin
+        repeat (edge_index - 1) @(posedge hclk);
+        ahb_queue(count, 1'b1);
+      end
+    join
+    if (queue_taken[0] != planned_ps) fail($sformatf("%s: first read taken at %0d ps, planned %0d ps", name, queue_taken[0], planned_ps));
+    check_reset_edges(name, second_edge0, length);
+
+    trials[KIND_AGAIN]++;
+    refused = 0;
+    for (int slot = 0; slot < count; slot++) begin
+      after_ps = int'(queue_taken[slot] - release_edge2);
+      if (queue_waits[slot] > waits_most[KIND_AGAIN]) waits_most[KIND_AGAIN] = queue_waits[slot];
+      if (queue_error[slot]) begin
+        if (after_ps > again_error_latest) again_error_latest = after_ps;
+        if (queue_waits[slot] == 1) error_hclk[KIND_AGAIN]++;
+        else begin
+          error_agent[KIND_AGAIN]++;
+          refused = 1;
+          if (after_ps > again_agent_latest) again_agent_latest = after_ps;
+        end
+        if (after_ps > AGAIN_BOUND_PS)
+          fail($sformatf("%s: read %0d taken %0.3f ns after e2 of the second release answered ERROR, later than %0.3f ns",
+                         name, slot, after_ps / 1000.0, AGAIN_BOUND_PS / 1000.0));
+      end else begin
+        if (after_ps > again_okay_latest) again_okay_latest = after_ps;
+        if ((queue_rdata[slot] & 32'h0000_0005) != 32'd0) begin
+          okay_wrong[KIND_AGAIN]++;
+          fail($sformatf("%s: STATUS 0x%08h, expected no page active and no switch pending", name, queue_rdata[slot]));
+        end else okay_right[KIND_AGAIN]++;
+      end
+    end
+    if (refused) again_agent_refused++;
+    if (count == 0 || queue_error[count - 1]) fail($sformatf("%s: STATUS not answered OKAY in %0d back-to-back reads", name, count));
+    step_trials[KIND_AGAIN][length]++;
+    if (errors > errors_before) step_failed[KIND_AGAIN][length]++;
+  endtask
+
   function automatic string step_text(input int kind, input int low, input int high, input bit span);
     string text = "";
     for (int step = low; step <= high; step++) begin
@@ -843,11 +942,18 @@ module fsr_reset_ack_tb;
              served_caught_most);
     $display("STATUS reads after a short or long idle reset: %0d trials, %0d OKAY with no page active and no switch pending, %0d OKAY with other data",
              trials[KIND_SERVED], okay_right[KIND_SERVED], okay_wrong[KIND_SERVED]);
+    $display("reset soon after another: %0d trials (second reset of %0d to %0d edges, %0d to %0d edges after e2 of a long reset's release), %0d OKAY with no page active and no switch pending, %0d OKAY with other data, %0d ERROR (%0d decided in hclk, %0d from the agent)",
+             trials[KIND_AGAIN], LENGTH_LEAST, LENGTH_MOST, AGAIN_GAP_LEAST, AGAIN_GAP_MOST, okay_right[KIND_AGAIN], okay_wrong[KIND_AGAIN],
+             error_hclk[KIND_AGAIN] + error_agent[KIND_AGAIN], error_hclk[KIND_AGAIN], error_agent[KIND_AGAIN]);
+    $display("reset soon after another: latest ERROR address phase %0.3f ns and latest first OKAY %0.3f ns after e2 of the second release (ERROR allowed to %0.3f ns), %0d trials with a read after e2 refused by the agent (latest %0.3f ns), longest response %0d wait states",
+             again_error_latest / 1000.0, again_okay_latest / 1000.0, AGAIN_BOUND_PS / 1000.0, again_agent_refused, again_agent_latest / 1000.0, waits_most[KIND_AGAIN]);
+    $display("reset soon after another, failing trials by second reset length: %s", step_text(KIND_AGAIN, LENGTH_LEAST, LENGTH_MOST, 0));
+    if (again_agent_refused == 0) fail("reset soon after another: no trial had a read after e2 of the second release refused by the agent, so the run flag was never kept high through a reset");
     $display("%0d errors", errors);
 
     if (errors == 0 && trials[KIND_STATUS] == offsets && trials[KIND_CAL] == offsets && trials[KIND_CTRL_BEHIND] == planned[KIND_CTRL_BEHIND]
         && trials[KIND_COUNT_BEHIND] == planned[KIND_COUNT_BEHIND] && trials[KIND_CTRL_IN_RESET] == planned[KIND_CTRL_IN_RESET]
-        && trials[KIND_SERVED] == planned[KIND_SERVED]) begin
+        && trials[KIND_SERVED] == planned[KIND_SERVED] && trials[KIND_AGAIN] == planned[KIND_AGAIN]) begin
       $display("RESET ACK PASS");
       $finish;
     end else begin
@@ -878,6 +984,9 @@ module fsr_reset_ack_tb;
         for (int edges_before = 0; edges_before <= LENGTH_MOST + 1; edges_before++)
           if (in_reset_fits(length, edges_before, phase)) planned[KIND_CTRL_IN_RESET]++;
     planned[KIND_SERVED] = (LENGTH_MOST - LENGTH_LEAST + 2) * SERVED_PLACES * 2;
+    for (int gap = AGAIN_GAP_LEAST; gap <= AGAIN_GAP_MOST; gap++)
+      for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+        if (again_fits(gap, length)) planned[KIND_AGAIN] += AGAIN_PLACES * AGAIN_STARTS;
     foreach (served_least[length, place]) served_least[length][place] = 1000;
 
     // BRING-UP
@@ -936,6 +1045,13 @@ module fsr_reset_ack_tb;
       for (int place = 0; place < SERVED_PLACES; place++)
         for (int start = 1; start <= 2; start++) run_served_trial(slot > LENGTH_MOST ? LONG_RESET_EDGES : slot, start, place);
 
+    trial_kind = KIND_AGAIN;
+    for (int gap = AGAIN_GAP_LEAST; gap <= AGAIN_GAP_MOST; gap++)
+      for (int length = LENGTH_LEAST; length <= LENGTH_MOST; length++)
+        if (again_fits(gap, length))
+          for (int place = 0; place < AGAIN_PLACES; place++)
+            for (int start = 1; start <= AGAIN_STARTS; start++) run_again_trial(gap, length, place, start);
+
     reset_core_idle();
     finish_bench();
   end
@@ -943,7 +1059,7 @@ module fsr_reset_ack_tb;
   // WATCHDOG
   initial begin
     #1;
-    #(50000.0 + 3000.0 * 2 * offsets + SHORT_TRIAL_NS * (planned[KIND_CTRL_BEHIND] + planned[KIND_COUNT_BEHIND] + planned[KIND_CTRL_IN_RESET] + planned[KIND_SERVED]));
+    #(50000.0 + 3000.0 * 2 * offsets + SHORT_TRIAL_NS * (planned[KIND_CTRL_BEHIND] + planned[KIND_COUNT_BEHIND] + planned[KIND_CTRL_IN_RESET] + planned[KIND_SERVED] + planned[KIND_AGAIN]));
     fail("simulation time limit");
     finish_bench();
   end
