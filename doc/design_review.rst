@@ -179,7 +179,15 @@ source holds over the window, in the unit that owns it.
        and hclk sees it at the edge at 66 ns, where one synchronizer
        resolves the refusal's acknowledge an edge late.
      - ``test=core_reset`` (first access after a core reset in mid-traffic,
-       ERROR only until the core is seen running)
+       ERROR only until the core is seen running). ``make reset-ack``: a
+       second reset of 3 to 8 edges sampled -1 to 9 clk_core edges after e2
+       of a long reset's release, e2 at 20 places over an hclk period, STATUS
+       read back to back from the first to the fifth hclk edge after e2 of
+       the second release (5,100 trials). An ERROR more than 66 ns after that
+       e2 fails; on commit 1d9bf9d the latest was 55.79 ns, and the trials
+       fail on tests/cases/run_flag_clear_and.patch. No hclk edge meets a
+       clk_core edge in the bench, so the chain resolved an edge late is not
+       driven.
    * - G1
      - The 1.0 tree script takes every clock gate's pin off the tree and
        reconnects only the divider gates, so a register gate gets no clock.

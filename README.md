@@ -179,11 +179,20 @@ doc/integration.rst.
   result words while hclk samples them, and the write row and rate port
   multicycles do not hold at the divider edges that a reset forces. The
   reset sweep of `make reset-ack` fails on its RTL.
-- The served-again bound after a core reset (66 ns after e2, doc/interface.rst,
-  Resets) comes from a search of the run-flag handshake outside the
-  repository. No committed test drives its longest case, a second reset
-  released before hclk has seen the first release: `make reset-ack` starts
-  every short reset from a long idle one.
+- The served-again bound after a core reset (66 ns after e2,
+  doc/interface.rst, Resets) comes from a search of the run-flag handshake
+  outside the repository. `make reset-ack` drives the chain of its longest
+  case, a second reset of 3 to 8 edges released before hclk has seen the
+  first release, with e2 at 20 places in 250 ps steps (5,100 trials,
+  `make reset-ack` on commit 1d9bf9d): the latest address phase answered
+  ERROR came 55.79 ns after e2 of the second release, and 3,044 trials had a
+  read refused by the agent after that e2. With
+  tests/cases/run_flag_clear_and.patch, one of sign-off's faults, where the
+  run flag clears only while the reset and the refusal are both high, 4,980
+  of these trials fail and no other trial of the sweep does. The bench never
+  puts an hclk edge on a clk_core edge, so the search's chains where a
+  synchronizer resolves a coinciding change late (61 ns in zero-delay
+  simulation, 66 ns with either resolution) are driven by no committed test.
 - The bank choice does not bound how far the two banks' free counts drift
   apart (doc/plan.rst, bandwidth budget), so a unit within its flow's 8 rows
   is sure to be admitted while `free0 + free1 >= 256 + unw + n`. A directed
@@ -265,8 +274,8 @@ doc/integration.rst.
   The patch is not a sign-off fault: the design's bench fails on it as well,
   so sign-off's fault list would not show which bench caught it.
 - The reset sweep crosses long core resets across one access, short ones (3
-  to 8 edges) behind a pipelined CAL_B write or FLOW read and across one
-  switch request, and never `hresetn`.
+  to 8 edges) behind a pipelined CAL_B write or FLOW read, across one switch
+  request and soon after a long one, and never `hresetn`.
 - Mutants: `res_va` stuck at 1 (rtl/fsr_sched.sv, loop filter results)
   survives. It is read only by the `en_a` write in qctl and the `inc_a` write
   in the refill, both gated by `res_valid`. Stuck at 1, it adds writes only in
@@ -324,7 +333,7 @@ database, and the floorplan and scan check (scripts/check_floorplan.tcl).
 | `make check-macro-clocks` | each macro clock pin reaches its root through buffers and the divider gates only |
 | `make forced-edges` | at SS on the final wires, the bank and rate RAM enables held low by `rst` within one clk_core period, for the divider edges that a core reset forces, and the write row and rate port slack in that period |
 | `make gated-share` | share of the flops that load on an enable clocked through a register gate |
-| `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write, core resets of 3 to 8 edges behind a pipelined access and across a switch request, and the hclk cycles until core registers are served again |
+| `make reset-ack` | `rst_core_n` swept across a STATUS read and a refused CAL_A write, core resets of 3 to 8 edges behind a pipelined access, across a switch request and released before hclk has seen the release before them, and the time until core registers are served again |
 | `make random-start` | the testbench from random and all-ones starts with the assertions armed |
 | `make signoff` | every stage to GDS, the whole sign-off, and the scripts above (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views in build/handoff, and each mode's tool-written SDC read back against the netlist |
